@@ -757,7 +757,9 @@ module lds_front_end #(
         .ret_data(merge_ret_data)
     );
 
+    // Gate the return data by the valid register alone. Gating it by rst_n as well would put the
+    // reset port on 256 output paths across the die, so the first cycle of a reset may show the old beat.
     assign ret_valid = merge_ret_valid & rst_n;
-    assign ret_data = merge_ret_data & {32*LANES{ret_valid}};
+    assign ret_data = merge_ret_data & {32*LANES{merge_ret_valid}};
 
 endmodule

@@ -280,8 +280,10 @@ module lds_tb;
     longint now;
     lds_beat b;
     int outstanding;
+    bit reset_first;
     now = cycle;
     cycle = cycle + 1;
+    reset_first = !rst_n && rst_prev;
     s_ready = req_ready;
     s_ret_valid = ret_valid;
     if (rst_n && mid_rst_n && rst_prev && mid_ready != req_ready)
@@ -327,7 +329,7 @@ module lds_tb;
           agent[c].returned++;
           check_return(c, b);
         end
-      end else if (port_settled && ret_data[c] != '0) begin
+      end else if (port_settled && !reset_first && ret_data[c] != '0) begin
         error($sformatf("core %0s ret_data 0x%h while ret_valid is low", core_name(c), ret_data[c]));
       end
     end
