@@ -6,6 +6,7 @@
     "rtl/lds_bank.v",
     "rtl/lds_beat_buffer.v",
     "rtl/lds_clock_gate.v",
+    "rtl/lds_column_combine.v",
     "rtl/lds_combine.v",
     "rtl/lds_decode.v",
     "rtl/lds_far_xbar.v",

@@ -31,6 +31,7 @@
     "files": [
       "rtl/lds.v",
       "rtl/lds_beat_buffer.v",
+      "rtl/lds_column_combine.v",
       "rtl/lds_combine.v",
       "rtl/lds_decode.v",
       "rtl/lds_far_xbar.v",

@@ -57,7 +57,9 @@ hierarchy. The table below adds only where each is placed.
    * - ``lds_far_xbar`` (``u_xbar_ab``, ``u_xbar_ba``)
      - Spine, south of the keep-out
    * - ``lds_combine``
-     - Near combines in the edge strips, far combines in the spine
+     - Near combines in the edge strips, far combines in the spine. Each
+       column of two slices is merged first in its corridor, so that only
+       one 264-bit return bus leaves a column toward a combine
    * - ``lds_mode_ctrl`` (``u_mode``) with its three ``lds_sync``
      - Spine, beside the clock entry
    * - ``lds_slice`` (eight placements of one layout)

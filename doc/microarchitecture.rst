@@ -28,7 +28,11 @@ Units and hierarchy
        far returns coming back
    * - ``lds_combine``
      - per half and source
-     - OR of four slices' lane-aligned returns
+     - OR of four slices' lane-aligned returns, as the OR of its two
+       ``lds_column_combine`` results
+   * - ``lds_column_combine``
+     - two in each ``lds_combine``
+     - OR of the returns of the two slices of one column
    * - ``lds_mode_ctrl``
      - ``u_mode``
      - Register port, requested and applied mode, drain, the synchronizers
