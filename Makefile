@@ -8,7 +8,8 @@ OPENROAD_CHECK = openroad -no_init -exit
 
 .PHONY: help ci bench mutants xcheck model place slice top check-floorplan signoff clean \
         ci-slice-place ci-slice-early ci-top-views ci-top-synth ci-top-early ci-bench ci-slice-mutants ci-top-mutants ci-bank-tb \
-        ci-xcheck ci-xcheck-fault ci-top-pdn ci-check-floorplan ci-check-floorplan-fault
+        ci-xcheck ci-xcheck-fault ci-top-pdn ci-check-floorplan ci-check-floorplan-fault \
+        ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault cell-mix
 
 help:
 	@echo "make ci               checks of every landing (.ci/run calls this)"
@@ -19,6 +20,8 @@ help:
 	@echo "make slice            the slice to GDS and its abstract and timing views"
 	@echo "make place            the top through placement on the slice's views"
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed databases"
+	@echo "make scan-shift       shift simulation through every chain of the stitched slice"
+	@echo "make cell-mix         SLVT share and hold-buffer area of the routed slice"
 	@echo "make signoff          every level from a clean build to GDS, then signoff and the own checks"
 
 # Testbench, mutants and the four-state check
@@ -47,6 +50,17 @@ place:
 check-floorplan:
 	CHECK_STAGE=placed $(OPENROAD_CHECK) scripts/check_floorplan.tcl
 
+# Scan shift through every chain, the Vt share and hold-buffer area, and both checks on bad inputs
+scan-shift:
+	bash scripts/scan_shift.sh lds_slice build/lds_slice/4_1_scan.odb
+
+scan-shift-fault:
+	bash scripts/scan_shift_fault.sh lds_slice build/lds_slice/4_1_scan.odb
+
+cell-mix:
+	CELL_MIX_DB=build/lds_slice/final.odb $(OPENROAD_CHECK) scripts/cell_mix.tcl
+	CELL_MIX_DB=build/lds_slice/final.odb bash scripts/cell_mix_fault.sh
+
 # Full rebuild and sign-off, slice first
 signoff:
 	$(MAKE) -C flow/lds_slice clean
@@ -57,6 +71,7 @@ signoff:
 	$(SIGNOFF) run signoff/lds.toml --out build/signoff/lds
 	bash scripts/xcheck.sh
 	$(MAKE) check-floorplan
+	$(MAKE) scan-shift cell-mix
 
 # CI steps: the slice on cores 0-7, the top's synthesis on 8-11, the benches on 12-14.
 # Thread counts are fixed, so that placement repeats exactly.
@@ -106,5 +121,15 @@ ci-check-floorplan:
 ci-check-floorplan-fault:
 	CHECK_STAGE=floorplan taskset -c 0-7 bash scripts/check_floorplan_fault.sh
 
+ci-cell-mix:
+	CELL_MIX_DB=build/lds_slice/4_1_scan.odb taskset -c 0-7 $(OPENROAD_CHECK) scripts/cell_mix.tcl
+
+ci-cell-mix-fault:
+	CELL_MIX_DB=build/lds_slice/4_1_scan.odb taskset -c 0-7 bash scripts/cell_mix_fault.sh
+
+ci-scan-shift:
+	CPUS=0-7 bash scripts/scan_shift.sh lds_slice build/lds_slice/4_1_scan.odb
+
 clean:
-	rm -rf build/lds_slice build/lds build/signoff build/ci build/xcheck build/xcheck_fault build/top_views
+	rm -rf build/lds_slice build/lds build/signoff build/ci build/xcheck build/xcheck_fault build/top_views \
+	  build/scan_shift build/scan_shift_fault build/cell_mix_fault

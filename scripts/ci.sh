@@ -62,7 +62,7 @@ settle slice
 
 # The top's floorplan needs the slice's views and the top's netlist
 if [ -z "$failures" ]; then
-    chain floorplan ci-top-pdn ci-check-floorplan ci-check-floorplan-fault
+    chain floorplan ci-top-pdn ci-check-floorplan ci-check-floorplan-fault ci-cell-mix ci-cell-mix-fault ci-scan-shift
     settle floorplan
 else
     echo "ci: top floorplan and floorplan check not run, because an earlier chain failed"

@@ -1,0 +1,4 @@
+# Netlist for the scan shift simulation
+
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
