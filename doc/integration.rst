@@ -97,7 +97,7 @@ Pin sides
    * - North
      - None
 
-Each core edge carries about 660 pins at 8 lanes, about one every 0.36 um.
+Each core edge carries 498 pins at 6 lanes, about one every 0.39 um.
 
 Keep-out
 --------

@@ -3,7 +3,7 @@ LDS interface
 
 The LDS is the 64 KB local data share that the two shader cores of a work-group
 processor share. Core A is attached on the west edge and core B on the east edge.
-Each core issues beats of ``LANES`` lanes (8 in this release) on a valid/ready
+Each core issues beats of ``LANES`` lanes (6 in this release) on a valid/ready
 request port and receives one return beat for every accepted beat on a
 valid-only return port. A register port on its own clock selects split or
 paired mode.
@@ -15,7 +15,7 @@ Ports
 -----
 
 Every port of core A has a matching port of core B with the prefix ``b_``.
-Widths are given for ``LANES`` = 8. Lane ``i`` of a lane bus occupies bits
+Widths are given in terms of ``LANES``, which is 6 in this release. Lane ``i`` of a lane bus occupies bits
 ``[W*i+W-1:W*i]``.
 
 .. list-table::
@@ -173,7 +173,7 @@ When ``a_ret_valid`` is low, ``a_ret_data`` is 0, except in the first cycle of a
 reset of ``clk``. In that cycle ``a_ret_data`` can still carry the beat that was
 on it in the cycle before, while ``a_ret_valid`` is already low. The data are
 gated by the return register and not by ``rst_n``, because ``rst_n`` enters on
-the south edge and cannot reach the 512 return data ports on the west and east
+the south edge and cannot reach the 384 return data ports on the west and east
 edges within its budget.
 
 Operations
@@ -234,7 +234,7 @@ and the compare value ``d_even``, and the odd lane's data is the swap value
 ``d_odd``. The even lane's mask bit activates the pair. The odd lane's mask bit
 and address are ignored, and the odd lane returns 0. A beat of ``LANES`` lanes
 therefore carries ``LANES/2`` compare-swaps, and a wave32 compare-swap takes
-``64/LANES`` beats.
+``ceil(64/LANES)`` beats (11 for 6 lanes).
 
 Address map
 -----------
@@ -333,7 +333,7 @@ which each reaches its bank:
 A far lane reaches its bank one cycle later than a near lane of a beat accepted
 in the same cycle. Conflict-free traffic that starts with every write buffer
 empty is accepted at one beat per cycle on each core at once, so a wave32
-access takes ``ceil(32/LANES)`` cycles (4 for 8 lanes). For example, a core
+access takes ``ceil(32/LANES)`` cycles (6 for 6 lanes). For example, a core
 that alternates atomic and read beats on the same eight SRAMs is not
 conflict-free, because each SRAM would need three accesses every two cycles.
 

@@ -3,7 +3,7 @@ LDS specification
 
 The LDS is the 64 KB local data share of a work-group processor. Two shader
 cores share it, core A on the west edge and core B on the east edge. Each core
-sends beats of ``LANES`` lanes (8 in this release) and gets one return beat for
+sends beats of ``LANES`` lanes (6 in this release) and gets one return beat for
 every beat it sends. The block runs at 1.1 GHz (909 ps) in the ASAP7 kit and
 keeps its data in 64 ``fakeram7_256x32`` SRAMs.
 
@@ -140,7 +140,7 @@ Throughput
 
 With conflict-free beats (see LDS interface, Latency and throughput) the block
 takes one beat per cycle from each core at once, so a wave32 access takes
-ceil(32/``LANES``) = 4 cycles at 8 lanes. The specification's goal is one beat
+ceil(32/``LANES``) = 6 cycles at 6 lanes. The specification's goal is one beat
 per cycle, measured as wave cycles over wave beats in the workload run.
 
 Beat buffer depth
@@ -186,7 +186,7 @@ atomic lane, so the write-back always finds its cycle.
    * - Conflict-free atomic beats
      - One beat per cycle per core
    * - Whole block
-     - At most 2 x ``LANES`` = 16 lanes per cycle from the ports, against the
+     - At most 2 x ``LANES`` = 12 lanes per cycle from the ports, against the
        32 per cycle that 64 SRAMs at one every second cycle could take
 
 A forwarded atomic skips its SRAM read, and results on one word replace each
@@ -237,24 +237,24 @@ the outline is fixed.
      - Size (um)
      - Derivation
    * - Slice
-     - 98.496 x 98.820
+     - 98.496 x 93.960
      - 8 SRAMs and the synthesized cells with their scan flops at 53%, the
        width set by the SRAM row
    * - Half
-     - 208.944 x 201.420
+     - 208.944 x 196.560
      - 2 x 2 slices, a channel of 11.952 um between the columns and the bus
-       corridor between the rows
+       corridor of 8.440 um between the rows
    * - Edge strip
-     - 39.744 wide, 201.420 tall
-     - One front end (4,653 um2 of cells with scan flops at the first
+     - 32.400 wide (west), 32.322 wide (east), 196.560 tall
+     - One front end (3,680 um2 of cells with scan flops at the first
        floorplan) at 60% density, rounded to the site grid
    * - Spine
-     - 40.056 wide, 201.420 tall
+     - 40.056 wide, 196.560 tall
      - 30 um keep-out with 5 um on each side
    * - Die
-     - 537.354 x 201.420
-     - 2 x 39.7 + 2 x 208.944 + 40.056 wide, two slice rows and the corridor
-       tall, about 2.7 times as wide as tall
+     - 522.666 x 196.560
+     - 32.400 + 2 x 208.944 + 40.056 + 32.322 wide, two slice rows and the
+       corridor tall, about 2.7 times as wide as tall
 
 Slice
 ~~~~~
@@ -276,9 +276,9 @@ and 96 x 112 um gives (2,900 + 2,809) / 10,752 = 53%.
 
 The SRAM row lies along the edge opposite the bus edge, which puts it at the
 die's north or south edge. Nothing of the slice needs to cross it. The bus edge
-carries every signal pin and the clock pin. At 8 lanes that is about 1,260
-pins, made up of two request buses of 8 x 45 + 4 = 364, two return buses of
-8 x 33 = 264, and the clock, reset, scan and ``idle`` pins. The clock pin is in
+carries every signal pin and the clock pin. At 6 lanes that is 952 pins, made
+up of two request buses of 6 x 45 + 4 = 274, two return buses of 6 x 33 = 198,
+and the clock, reset, scan and ``idle`` pins. The clock pin is in
 the middle of the bus edge, so it sits at the same place in every orientation.
 The first placed slice gives the measured utilization (see the run records).
 
@@ -292,13 +292,15 @@ repeaters of the lane buses run along it.
 
 The channels can stay at 12 um because the top routes its buses over the slices
 on M6 and M7, which the slices do not use for signals. A cut between the two
-slice columns of a half crosses about 1,800 bus wires at 8 lanes. These are the
+slice columns of a half crosses about 950 bus wires at 6 lanes. These are the
 near request bus on its way to the column next to the spine and the far request
-bus on its way to the column next to the edge strip, 372 wires each, and four
-return buses of 264. Against that there are about 3,900 horizontal tracks,
-M6 over both slice rows (224 / 0.064 = 3,500) and M4 and M6 in the corridor
-(250 + 188), so the buses take under half (estimate, before the slices' M6
-supply straps).
+bus on its way to the column next to the edge strip, 274 wires each, and two
+return buses of 198, since each column merges its two slices' returns in its
+corridor first. Besides these, the front end's far requests and far returns
+cross both columns on their way to and from the spine, 274 + 198 wires. Against
+that there are about 3,100 M6 tracks over the two slice rows
+(2 x 93.96 / 0.064 = 2,936, less about a tenth for the slices' M6 supply
+straps) and the M4 and M6 tracks of the corridor (estimate).
 
 Placements (lower left corner of the placed outline):
 
@@ -312,35 +314,35 @@ Placements (lower left corner of the placed outline):
    * - ``u_slice_a0``
      - Half A, north, next to the edge strip
      - MX
-     - 39.744, 102.400
+     - 32.400, 102.400
    * - ``u_slice_a1``
      - Half A, south, next to the edge strip
      - R0
-     - 39.744, 0
+     - 32.400, 0
    * - ``u_slice_a2``
      - Half A, north, next to the spine
      - MX
-     - 150.192, 102.400
+     - 142.848, 102.400
    * - ``u_slice_a3``
      - Half A, south, next to the spine
      - R0
-     - 150.192, 0
+     - 142.848, 0
    * - ``u_slice_b2``
      - Half B, north, next to the spine
      - R180
-     - 288.744, 102.400
+     - 281.400, 102.400
    * - ``u_slice_b3``
      - Half B, south, next to the spine
      - MY
-     - 288.744, 0
+     - 281.400, 0
    * - ``u_slice_b0``
      - Half B, north, next to the edge strip
      - R180
-     - 399.192, 102.400
+     - 391.848, 102.400
    * - ``u_slice_b1``
      - Half B, south, next to the edge strip
      - MY
-     - 399.192, 0
+     - 391.848, 0
 
 In R0 the slice's bus edge is its north edge. The south row stays in R0 and
 the north row is turned MX, so both face the corridor. MY and R180 mirror half
@@ -354,20 +356,21 @@ Each core's front end sits in a strip along its edge of the die. The strips are
 not channels. A channel holds repeaters and routing, while a strip holds the
 front end's storage, which is most of the top's cells.
 
-The beat buffer dominates. Each of its 10 beats holds, for each of 8 lanes, a
+The beat buffer dominates. Each of its 10 beats holds, for each of 6 lanes, a
 32-bit data field (the operand, overwritten by the returned word), a 14-bit
 location (half, slice, bank and row) and a 2-bit lane state, and for the beat
-an op code and a valid bit. That is 10 x (8 x 48 + 5) = 3,890 flops, or
-1,418 um2 of scan flops. Ten beats cover the far return latency of 9 cycles at
+an op code and a valid bit. That is 10 x (6 x 48 + 5) = 2,930 flops, or
+1,068 um2 of scan flops. Ten beats cover the far return latency of 9 cycles at
 one beat per cycle. The input, pass, merge input and return registers and
-the per-bank counters add about 1,700 flops, 5,590 in all, or 2,037 um2. With a
+the per-bank counters add about 1,300 flops, 4,230 in all, or 1,540 um2. With a
 third more for the read multiplexers and control, a front end needs about
-2,720 um2 of cells (estimate).
+2,050 um2 of cells (estimate).
 
 That estimate was low. The synthesized front end, with its scan flops, takes
-4,653 um2 of cells. At 60% density that is 7,755 um2, or 38.5 um over the die's
-201.42 um height, and 39.744 um is taken on the site grid. Global placement
-filled the strips to 50.4% (west) and 50.9% (east), see the top's run record.
+3,680 um2 of cells. At 60% density that is 6,133 um2, or 31.3 um over the
+196.02 um of rows, and with a 1 um halo 32.400 um is taken on the site grid.
+Global placement filled the strips to 38.7% (west) and 38.5% (east), see the
+top's run record.
 The beat buffer is also the merge store, because a second store for returned
 words would not fit. The floorplan check reports each strip's utilization after
 global placement, which must be 65% or less.
@@ -383,21 +386,20 @@ in all.
 
 The keep-out is 30 x 30 um on every layer, M1 to M9, and is left empty for the
 shader array's droop and thermal monitor. It sits on the seam, centred on
-x = 268.7 um, at 72% of the die height, 0.72 x 201.42 = 145.0 um, so it spans
-about 130 to 160 um. Chip integration places the monitor there.
+x = 261.3 um, at 72% of the die height, 0.72 x 196.56 = 141.5 um, so it spans
+126.4 to 156.6 um. Chip integration places the monitor there.
 
 The far crossbars cross the seam south of the keep-out, next to the corridors.
-Each way carries one core's far requests, 8 x 47 + 4 = 380 wires, and the other
-core's far returns, 8 x 33 = 264 wires, 644 in all, about 700 for planning.
-South of the keep-out the spine has 130 um of height, with 20.8 M4 and
-15.6 M6 tracks per um, or 4,700 horizontal tracks. The 1,400 wires of both
-directions take under a third of them.
+Each way carries one core's far requests, 6 x 47 + 4 = 286 wires, and the other
+core's far returns, 6 x 33 = 198 wires, 484 in all. South of the keep-out the
+spine has 126 um of height, with 20.8 M4 and 15.6 M6 tracks per um, or 4,600
+horizontal tracks. The 968 wires of both directions take about a fifth of them.
 
 Die
 ~~~
 
-The die is 39.744 + 2 x 208.944 + 40.056 + 39.666 = 537.354 um wide and
-201.42 um tall, about 2.7 times as wide as tall, against the plan's twice. The
+The die is 32.400 + 2 x 208.944 + 40.056 + 32.322 = 522.666 um wide and
+196.56 um tall, about 2.7 times as wide as tall, against the plan's twice. The
 long side runs between the two shader cores. The wider strips that the front
 end needs make the die wider than planned.
 
@@ -568,10 +570,12 @@ Size budget
 Most cells of both levels scale with ``LANES`` (the lane registers, the lane
 selects and the beat buffer). ``LANES`` is an even value from 4 to 12, since
 compare-swap works on lane pairs, and it is chosen as the value that brings the
-whole block's placed cells nearest 178,000. The estimate gives 8. The two beat
-buffers alone hold 9,336 flops, about half the top's figure, so the top's
-estimate is the least certain one. The first synthesis gives the measured counts (see the run
-records).
+whole block's placed cells nearest 178,000. The estimate gave 8, with the top's
+figure the least certain one. The placed counts put the block at about 234,000
+cells with 8 lanes, because the top's front ends came to three times their
+estimate and placement adds a third again in repair buffers. With 6 lanes the
+placed count is about 193,000, nearer than either 8 lanes or the estimate for 4
+lanes (about 157,000), so this release has 6 lanes (see the run records).
 
 B0 stepping
 -----------

@@ -1,3 +1,3 @@
 // LDS build defines
 
-`define LDS_LANES 8
+`define LDS_LANES 6

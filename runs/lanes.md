@@ -72,3 +72,29 @@ close to timing, and is then to be decided again on that count.
 At 6 lanes three testbench runs failed (`workload`, `same_word`,
 `reset_reg`). Each was the testbench's own assumption of 8-lane waves, and the
 corrected runs passed at 6 lanes (design review table, finding 15).
+
+## Decision by placed count
+
+Both levels were placed at 8 and at 6 lanes with the flows as committed. The
+8-lane top is the netlist of e219876 and the 6-lane top that of 248ec9e, which
+adds the column combine (the same OR of four return buses, taken in two
+levels). The slice counts are after global routing and its repair,
+tree and hold buffers included, and the top's after legal placement with ideal
+clocks (logic, repair and port buffers, without taps and the scan tie cells that
+stitching removes).
+
+| LANES | slice (routed globally) | 8 slices | top (placed) | block | from 178,000 |
+|---|---|---|---|---|---|
+| 8 | 19,124 | 152,992 | 52,932 + 26,851 + 1,325 = 81,108 | 234,100 | +56,100 |
+| 6 | 16,523 | 132,184 | 42,600 + 17,419 + 1,001 = 61,020 | 193,204 | +15,204 |
+| 4 | about 14,300 (scaled) | about 114,800 | about 42,000 (scaled) | about 157,000 | about -21,000 |
+
+The 4-lane row is scaled from the study above (slice 0.78 and top 0.52 of their
+8-lane synthesized counts) and was not built.
+
+`LANES` is 6 from here on. It is the nearest to 178,000 by placed count, and
+it also narrows every bus across the slice columns by a quarter, where the
+top's global routing overflowed at 8 lanes. A wave32 access then takes 6
+beats, still at one beat per cycle (testbench at 6 lanes: wave_cycles 6,
+wave_beats 6, near 9, far 9, all 12 runs pass).
+
