@@ -169,12 +169,12 @@ Within a return beat, lane ``i`` holds:
    * - Odd lane of a compare-swap pair
      - 0
 
-When ``a_ret_valid`` is low, ``a_ret_data`` is 0, except in the first cycle of a
-reset of ``clk``. In that cycle ``a_ret_data`` can still carry the beat that was
-on it in the cycle before, while ``a_ret_valid`` is already low. The data are
-gated by the return register and not by ``rst_n``, because ``rst_n`` enters on
-the south edge and cannot reach the 384 return data ports on the west and east
-edges within its budget.
+When ``a_ret_valid`` is low, ``a_ret_data`` is 0, except in the first two
+cycles of a reset of ``clk``. In those cycles ``a_ret_data`` can carry a beat
+that is dropped, while ``a_ret_valid`` is already low. The data come straight
+from the return register and are not gated by ``rst_n``, because ``rst_n``
+enters on the south edge and cannot reach the 384 return data ports on the
+west and east edges within its budget.
 
 Operations
 ----------

@@ -54,13 +54,22 @@ module lds_front_end #(
     reg [3:0]  head;
     wire       release_head;
 
+    // Register the reset for the front end's own flops
+    // rst_n comes from the south end of the spine, so only the ready and return valid gates take it
+    // directly. The front end leaves reset one cycle after rst_n rises, as the slices do.
+    reg rst_q;
+
+    always @(posedge clk) begin
+        rst_q <= rst_n;
+    end
+
     assign req_ready = ready_q & rst_n;
 
     wire accept = req_valid & req_ready;
     wire [3:0] count_next = count + {3'd0, accept} - {3'd0, release_head};
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             ready_q <= 1'b0;
             count <= 4'd0;
             tail <= 4'd0;
@@ -124,7 +133,7 @@ module lds_front_end #(
     wire                 in_gclk;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_q)
             in_valid <= 1'b0;
         else
             in_valid <= accept;
@@ -133,7 +142,7 @@ module lds_front_end #(
     lds_clock_gate in_gate (
         .clk(clk),
         .enable(accept),
-        .rst_n(rst_n),
+        .rst_n(rst_q),
         .scan_en(scan_en),
         .gclk(in_gclk)
     );
@@ -224,7 +233,7 @@ module lds_front_end #(
     // from the pass select, rather than decoded from the lane bus, because
     // the next pass select waits for it
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             mask_stage[1] <= 32'd0;
             mask_stage[2] <= 32'd0;
             mask_stage[3] <= 32'd0;
@@ -395,7 +404,7 @@ module lds_front_end #(
     wire               old_gclk;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_q)
             old_pending <= {LANES{1'b0}};
         else if (take_pick)
             old_pending <= pick_pending;
@@ -408,7 +417,7 @@ module lds_front_end #(
     lds_clock_gate old_gate (
         .clk(clk),
         .enable(old_load),
-        .rst_n(rst_n),
+        .rst_n(rst_q),
         .scan_en(scan_en),
         .gclk(old_gclk)
     );
@@ -435,7 +444,7 @@ module lds_front_end #(
     reg others_pending;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_q)
             left_banks <= 32'd0;
         else
             left_banks <= new_left_banks;
@@ -449,7 +458,7 @@ module lds_front_end #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_q)
             held <= 32'd0;
         else
             held <= refused_banks
@@ -472,7 +481,7 @@ module lds_front_end #(
         .SLOTS(SLOTS)
     ) u_beat_buffer (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(rst_q),
         .scan_en(scan_en),
         .alloc(in_valid),
         .alloc_slot(in_slot),
@@ -543,7 +552,7 @@ module lds_front_end #(
     reg               far_any_q;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_q) begin
             near_hit_n <= {4*LANES{1'b1}};
             far_hit_n <= {4*LANES{1'b1}};
             far_any_q <= 1'b0;
@@ -567,7 +576,7 @@ module lds_front_end #(
     lds_clock_gate pass_gate (
         .clk(clk),
         .enable(old_valid | in_valid),
-        .rst_n(rst_n),
+        .rst_n(rst_q),
         .scan_en(scan_en),
         .gclk(pass_gclk)
     );
@@ -599,7 +608,7 @@ module lds_front_end #(
     assign lane_op = ~lane_op_n;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_q)
             pass_new_valid <= 1'b0;
         else
             pass_new_valid <= in_valid;
@@ -630,7 +639,7 @@ module lds_front_end #(
 
     always @(posedge clk) begin : records
         integer s;
-        if (!rst_n) begin
+        if (!rst_q) begin
             for (s = 1; s <= 4; s = s + 1) begin
                 rec_near[s] <= {LANES{1'b0}};
                 rec_new_valid[s] <= 1'b0;
@@ -685,7 +694,7 @@ module lds_front_end #(
             lds_clock_gate rec_gate (
                 .clk(clk),
                 .enable(rec_load[g]),
-                .rst_n(rst_n),
+                .rst_n(rst_q),
                 .scan_en(scan_en),
                 .gclk(rec_gclk)
             );
@@ -719,7 +728,7 @@ module lds_front_end #(
         .SLOTS(SLOTS)
     ) u_merge (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(rst_q),
         .scan_en(scan_en),
         .near_expect(|rec_near[3]),
         .near_ret_data(near_ret_data),
@@ -757,9 +766,8 @@ module lds_front_end #(
         .ret_data(merge_ret_data)
     );
 
-    // Gate the return data by the valid register alone. Gating it by rst_n as well would put the
-    // reset port on 256 output paths across the die, so the first cycle of a reset may show the old beat.
+    // The return register holds zeros whenever it has no beat, so the data need no gate
     assign ret_valid = merge_ret_valid & rst_n;
-    assign ret_data = merge_ret_data & {32*LANES{merge_ret_valid}};
+    assign ret_data = merge_ret_data;
 
 endmodule

@@ -188,6 +188,7 @@ module lds_tb;
   bit        rst_seen = 1'b0;
   bit        port_settled = 1'b0;
   bit        rst_prev = 1'b0;
+  bit        rst_prev2 = 1'b0;
   longint    rst_rise_cycle = -1;
   bit [1:0]  ready_since_rise = '0;
   bit        reg_rst_seen = 1'b0;
@@ -283,7 +284,7 @@ module lds_tb;
     bit reset_first;
     now = cycle;
     cycle = cycle + 1;
-    reset_first = !rst_n && rst_prev;
+    reset_first = !rst_n && (rst_prev || rst_prev2);
     s_ready = req_ready;
     s_ret_valid = ret_valid;
     if (rst_n && mid_rst_n && rst_prev && mid_ready != req_ready)
@@ -303,6 +304,7 @@ module lds_tb;
       if (req_ready != 2'b00)
         error($sformatf("ready %b high in the first cycle after rst_n rises", req_ready));
     end
+    rst_prev2 = rst_prev;
     rst_prev = rst_n;
 
     // ready after reset
