@@ -171,10 +171,10 @@ Within a return beat, lane ``i`` holds:
 
 When ``a_ret_valid`` is low, ``a_ret_data`` is 0, except in the first two
 cycles of a reset of ``clk``. In those cycles ``a_ret_data`` can carry a beat
-that is dropped, while ``a_ret_valid`` is already low. The data come straight
-from the return register and are not gated by ``rst_n``, because ``rst_n``
-enters on the south edge and cannot reach the 384 return data ports on the
-west and east edges within its budget.
+that is dropped, while ``a_ret_valid`` is already low. The data are gated by
+the return register's valid bit and not by ``rst_n``, because ``rst_n`` enters
+on the south edge and cannot reach the 384 return data ports on the west and
+east edges within its budget.
 
 Operations
 ----------

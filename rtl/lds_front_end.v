@@ -766,8 +766,9 @@ module lds_front_end #(
         .ret_data(merge_ret_data)
     );
 
-    // The return register holds zeros whenever it has no beat, so the data need no gate
+    // Gate the return data by the valid register alone. Gating it by rst_n as well would put the
+    // reset port on 384 output paths across the die, so the first cycles of a reset may show a dropped beat.
     assign ret_valid = merge_ret_valid & rst_n;
-    assign ret_data = merge_ret_data;
+    assign ret_data = merge_ret_data & {32*LANES{merge_ret_valid}};
 
 endmodule

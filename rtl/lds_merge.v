@@ -204,21 +204,17 @@ module lds_merge #(
 
     lds_clock_gate ret_gate (
         .clk(clk),
-        .enable(release_head | ret_valid),
+        .enable(release_head),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .gclk(ret_gclk)
     );
 
     // Hold the word inverted, so that the flops drive the return as it is
-    // The register loads zeros in the cycle after a beat and during reset, so it is 0 whenever no beat is on it.
     reg [32*LANES-1:0] ret_data_n;
 
     always @(posedge ret_gclk) begin
-        if (release_head & rst_n)
-            ret_data_n <= ~release_data;
-        else
-            ret_data_n <= {32*LANES{1'b1}};
+        ret_data_n <= ~release_data;
     end
 
     assign ret_data = ~ret_data_n;

@@ -187,8 +187,9 @@ module lds_tb;
   // reset watch
   bit        rst_seen = 1'b0;
   bit        port_settled = 1'b0;
-  bit        rst_prev = 1'b0;
-  bit        rst_prev2 = 1'b0;
+  // rst_n counts as high before the first cycle, so that the power-up reset has a first cycle too
+  bit        rst_prev = 1'b1;
+  bit        rst_prev2 = 1'b1;
   longint    rst_rise_cycle = -1;
   bit [1:0]  ready_since_rise = '0;
   bit        reg_rst_seen = 1'b0;
