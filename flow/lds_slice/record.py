@@ -48,8 +48,14 @@ stages = ["1_synth", "2_floorplan", "3_pdn", "4_place", "4_place_shift", "4_1_sc
 log = {stage: read_log(stage) for stage in stages}
 
 # Run time of each stage
-write("stages.txt", [("Run time, cores 8 to 11, four threads",
-                      [line for stage in stages for line in matching(log[stage], rf"^time: {stage} ")])])
+def threads(stage):
+    found = matching(log[stage], r"Using \d+ thread")
+    return re.search(r"Using (\d+) thread", found[0]).group(1) + " threads" if found else "threads not logged"
+
+
+write("stages.txt", [("Run time of each stage, with its thread count",
+                      [f"{line}, {threads(stage)}" for stage in stages
+                       for line in matching(log[stage], rf"^time: {stage} ")])])
 
 # Worst paths by stage, mode and corner
 write("timing.txt", [
