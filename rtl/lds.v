@@ -49,7 +49,7 @@ module lds #(
     wire unused_wave = ^{a_req_wave, b_req_wave};
 
     // Mode control
-    wire       paired;
+    wire       paired_d;
     wire       admit_next;
     wire [1:0] fe_idle;
     wire [7:0] slice_idle;
@@ -69,7 +69,7 @@ module lds #(
         .reg_rdata(reg_rdata),
         .fe_idle(fe_idle),
         .slice_idle(slice_idle),
-        .paired(paired),
+        .paired_d(paired_d),
         .admit_next(admit_next)
     );
 
@@ -94,7 +94,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .paired(paired),
+        .paired_d(paired_d),
         .admit_next(admit_next),
         .idle(fe_idle[0]),
         .req_valid(a_req_valid),
@@ -140,7 +140,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .paired(paired),
+        .paired_d(paired_d),
         .admit_next(admit_next),
         .idle(fe_idle[1]),
         .req_valid(b_req_valid),

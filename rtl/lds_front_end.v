@@ -12,7 +12,7 @@ module lds_front_end #(
     input  wire                     scan_en,
 
     // mode
-    input  wire                     paired,
+    input  wire                     paired_d,
     input  wire                     admit_next,
     output wire                     idle,
 
@@ -64,6 +64,15 @@ module lds_front_end #(
     end
 
     assign req_ready = ready_q & rst_n;
+
+    // Keep a copy of the applied mode
+    // The mode control sits at the south end of the spine, and its register fed every decode in both
+    // strips. The copy loads the same next value on the same edge, so it always equals the applied mode.
+    reg paired;
+
+    always @(posedge clk) begin
+        paired <= paired_d;
+    end
 
     wire accept = req_valid & req_ready;
     wire [3:0] count_next = count + {3'd0, accept} - {3'd0, release_head};

@@ -22,13 +22,14 @@ module lds_mode_ctrl #(
     input  wire [1:0]  fe_idle,
     input  wire [7:0]  slice_idle,
 
-    output reg         paired,
+    output wire        paired_d,
     output wire        admit_next
 );
 
     wire requested;
     wire applied_seen;
     wire request_sync;
+    reg  paired;
 
     lds_reg_port #(
         .LANES(LANES)
@@ -98,5 +99,8 @@ module lds_mode_ctrl #(
     end
 
     assign admit_next = rst_n & (request_sync == paired_next);
+
+    // Hand the next mode to the front ends, which each register their own copy beside their decode
+    assign paired_d = rst_n & paired_next;
 
 endmodule
