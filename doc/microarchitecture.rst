@@ -248,6 +248,13 @@ formed earlier, from the port, and held in the input register. The mode cannot
 change while a beat waits there, because a switch needs an empty front end and
 ready is low in the cycle of a switch.
 
+Each front end decodes with its own copy of the applied mode. The mode control
+hands out the mode's next value, and the copy loads it on the same edge as the
+applied mode register, so the two never differ. The front end also registers
+``rst_n`` once and resets its own flops from that register, so it leaves reset
+one cycle after ``rst_n`` rises, as the slices do. Only the ready and return
+valid outputs take ``rst_n`` directly.
+
 Passes
 ~~~~~~
 
