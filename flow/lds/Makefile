@@ -23,8 +23,9 @@ SPINE_WIDTH ?= 40
 CHANNEL_MAX ?= 12
 MACRO_HALO  ?= 1
 
-# Global placement target density
+# Global placement target density, and whether the front ends are packed into their strips
 PLACE_DENSITY ?= 0.75
+PACK_STRIPS   ?= 1
 
 # The slice's abstract and timing views. Until the routed slice has its own, they are written from the
 # placed slice with ideal clocks (make views); SLICE_VIEWS=$(SLICE) takes the routed slice's.
@@ -34,7 +35,7 @@ SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/lds_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/lds_slice_fast.lib
 
 export FLOW_DIR PROJECT COMMON BUILD RTL_DIR PLATFORM_DIR THREADS
-export STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
+export STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/lds/base
 RTL_FILES    := $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv $(RTL_DIR)/*.vh)

@@ -68,6 +68,95 @@ step_time read
 set density $::env(PLACE_DENSITY)
 set step_growth 1.03
 global_placement -skip_io -density $density -max_phi_coef $step_growth
+
+# Pack each front end into its strip
+# Global placement put a third of each beat buffer in the spine beside the far crossbar, so that the front
+# end's own paths crossed both slice columns and back (870 um of wire on the worst). Each front end is cut
+# into bands of rows by y and packed across its strip by x within each band, keeping the placer's order in
+# both, at the strip's own utilization.
+proc pack_into_strips {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set west [$core xMax]
+    set east [$core xMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "lds_slice"} continue
+        set west [expr {min($west, [[$inst getBBox] xMin] - $halo)}]
+        set east [expr {max($east, [[$inst getBBox] xMax] + $halo)}]
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set band_rows 8
+    set band_height [expr {$band_rows * $row_height}]
+    set bands [expr {([$core yMax] - [$core yMin]) / $band_height}]
+    foreach {unit low high} [list u_fe_a [$core xMin] $west u_fe_b $east [$core xMax]] {
+        set cells {}
+        set area 0.0
+        foreach inst [$block getInsts] {
+            if {[string first "$unit/" [$inst getName]] != 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+            set master [$inst getMaster]
+            lassign [$inst getLocation] x y
+            lappend cells [list $inst $x $y [$master getWidth]]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+
+        # Fill the bands from the south in y order, each with its share of the area
+        set share [expr {$area / $bands}]
+        set band 0
+        set filled 0.0
+        set members {}
+        foreach cell [lsort -integer -index 2 $cells] {
+            lappend members $cell
+            set filled [expr {$filled + double([lindex $cell 3]) * $row_height}]
+            if {$filled >= $share && $band < $bands - 1} {
+                dict set banded $band $members
+                set members {}
+                set filled 0.0
+                incr band
+            }
+        }
+        dict set banded $band $members
+
+        # Deal each band's cells to its rows in x order, and spread each row over the strip's width
+        set width [expr {$high - $low}]
+        dict for {band members} $banded {
+            set members [lsort -integer -index 1 $members]
+            for {set row 0} {$row < $band_rows} {incr row} {
+                set row_cells {}
+                for {set index $row} {$index < [llength $members]} {incr index $band_rows} {
+                    lappend row_cells [lindex $members $index]
+                }
+                set used 0
+                foreach cell $row_cells {
+                    incr used [lindex $cell 3]
+                }
+                set gap [expr {max(($width * 0.98 - $used) / max([llength $row_cells], 1), 0)}]
+                set x [expr {double($low)}]
+                set y [expr {[$core yMin] + $band * $band_height + $row * $row_height}]
+                foreach cell $row_cells {
+                    lassign $cell inst old_x old_y cell_width
+                    $inst setLocation [expr {min(int($x), $high - $cell_width)}] $y
+                    $inst setPlacementStatus FIRM
+                    set x [expr {$x + $cell_width + $gap}]
+                }
+            }
+        }
+        puts [format "place: %s, %d cells packed into its strip in %d bands" $unit [llength $cells] [dict size $banded]]
+    }
+}
+
+# Release the front ends for legalization
+proc release_strips {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^u_fe_[ab]/} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+if {$::env(PACK_STRIPS)} {
+    pack_into_strips
+}
 plan_pins
 
 # Buffer the ports
@@ -109,6 +198,9 @@ foreach inst [$block getInsts] {
 count_cells "global placement"
 
 # Repair slew, capacitance and fanout
+# Neither the kit's Liberty nor the SDC limits fanout, so repair_design met slew on the front ends' reset
+# and select nets with chains of 30 buffers along the strip (450 ps). A fanout limit makes it build trees.
+set_max_fanout 16 [current_design]
 repair_design
 global_connect
 count_cells "repair_design"
@@ -148,12 +240,96 @@ proc unplace_over_macros {} {
     }
     puts "place: unplaced $count cells over the slices"
 }
-unplace_over_macros
-global_placement -incremental -density $density -max_phi_coef $step_growth
-step_time global_placement_incremental
+
+# Move the repair buffers off the slices
+# With the front ends held, an incremental global placement stops at once (GPL-0301), because it counts
+# the held cells and the slices as 100,185 um2 of a 102,735 um2 core. Each cell over a slice goes instead
+# to a random place across the free gap at the slice's nearest edge, so that legalization has little to do.
+proc move_off_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set limit [ord::microns_to_dbu 1.0]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+
+    # Find the free gap beside each edge of each slice
+    set gaps {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set west [expr {$x0 - [$core xMin]}]
+        set east [expr {[$core xMax] - $x1}]
+        set south [expr {$y0 - [$core yMin]}]
+        set north [expr {[$core yMax] - $y1}]
+        foreach other $boxes {
+            if {$other eq $box} continue
+            lassign $other other_x0 other_y0 other_x1 other_y1
+            if {$other_y0 < $y1 && $other_y1 > $y0} {
+                if {$other_x1 <= $x0} { set west [expr {min($west, $x0 - $other_x1)}] }
+                if {$other_x0 >= $x1} { set east [expr {min($east, $other_x0 - $x1)}] }
+            }
+            if {$other_x0 < $x1 && $other_x1 > $x0} {
+                if {$other_y1 <= $y0} { set south [expr {min($south, $y0 - $other_y1)}] }
+                if {$other_y0 >= $y1} { set north [expr {min($north, $other_y0 - $y1)}] }
+            }
+        }
+        lappend gaps [list $west $east $south $north]
+    }
+
+    # Move each cell across the nearest edge that has room
+    expr {srand(1)}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set width [$box getDX]
+        set height [$box getDY]
+        foreach macro $boxes gap $gaps {
+            lassign $macro x0 y0 x1 y1
+            if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+            set best {}
+            foreach side {west east south north} distance [list [expr {$x - $x0}] [expr {$x1 - $x}] \
+                    [expr {$y - $y0}] [expr {$y1 - $y}]] room $gap {
+                if {$room >= $limit && ($best eq "" || $distance < [lindex $best 1])} {
+                    set best [list $side $distance $room]
+                }
+            }
+            if {$best eq ""} break
+            lassign $best side distance room
+            set offset [expr {int(rand() * max($room - max($width, $height), 0))}]
+            switch $side {
+                west  { $inst setLocation [expr {$x0 - $width - $offset}] [$box yMin] }
+                east  { $inst setLocation [expr {$x1 + $offset}] [$box yMin] }
+                south { $inst setLocation [$box xMin] [expr {$y0 - $height - $offset}] }
+                north { $inst setLocation [$box xMin] [expr {$y1 + $offset}] }
+            }
+            incr count
+            break
+        }
+    }
+    puts "place: moved $count cells off the slices"
+}
+
+if {$::env(PACK_STRIPS)} {
+    move_off_macros
+    step_time move_off_macros
+} else {
+    unplace_over_macros
+    global_placement -incremental -density $density -max_phi_coef $step_growth
+    step_time global_placement_incremental
+}
 
 # Legalize
 # A failed legalization keeps its database for a look at the cells that found no site.
+release_strips
 if {[catch {detailed_placement} message]} {
     write_db $build/4_place_failed.odb
     error $message
