@@ -1,4 +1,97 @@
-# LDS top, first floorplan and placement
+# LDS top, floorplan and placement
+
+The top is floorplanned from the slice's abstract and placed with ideal clocks by
+`make -C flow/lds place`, then routed globally for its congestion by
+`make -C flow/lds congestion` (M2 to M7, adjustment 0.25, clocks left out). The
+runs below were made at 6 lanes on the routed slice's views, with four or eight
+threads as given. The pictures are those of the last run (ae21901 with the
+flow of 8f80bc9).
+
+## Runs at 6 lanes
+
+| Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
+|---|---|---|---|---|
+| 1 | 248ec9e, flow as before | -1081.4 ps | -1,793,884 ps (5,729) | `rst_n` to `b_req_ready`, 18 levels, 598 um of wire |
+| 2 | 6e51fdb: registered reset in the front end, return register cleared between beats | -1685.8 ps | -1,793,122 ps (5,178) | `rst_q` into the return register through the release logic, 46 levels, 1,170 um |
+| 3 | 132c248: return data gated by the valid register again | -908.5 ps | -1,544,424 ps (4,844) | return valid register to `b_ret_data`, 692 um |
+| 4 | 132c248, front ends packed into their strips | -741.3 ps | -537,200 ps (1,763) | `rst_q` to the beat buffer through a chain of 30 slew buffers, 321 um |
+| 5 | as 4, with a fanout limit of 16 for `repair_design` | -933.5 ps | -553,965 ps (1,746) | applied mode register in the spine into the decode, 32 levels, 508 um |
+| 6 | ae21901: a copy of the mode in each front end | -766.8 ps | -528,625 ps (2,023) | `old_bank` to `atomic_even_n` inside `u_fe_a`, 30 levels, 346 um |
+
+Runs 1 to 3 used four threads, runs 4 to 6 eight. Hold at the fast corner is met in
+every run (worst +2.8 ps with ideal clocks).
+
+### Cause and fix
+
+Gating the 384 return data ports by `rst_n` put the reset port, on the south
+edge, on paths to the west and east edges with 272 ps between the port budgets.
+The data are now gated by the return register's valid bit, and `rst_n` itself
+drives only the two ready and two return valid gates. The front end registers
+`rst_n` once for its own flops, as the slice does (run 1 to 3).
+
+About a third of each front end's cells sat in the spine beside the far
+crossbar after global placement (the beat buffer's far side, part of the
+merge), so the front end's own paths crossed both slice columns twice. Fences
+stop global placement (GPL-0301), and so does an incremental placement with
+the front ends held, because it counts the held cells and the slices as
+100,185 um2 of a 102,735 um2 core. Holding the front ends after squeezing
+them along x left legalization running over 18 minutes, and it was stopped.
+The flow now cuts each front end into bands of eight rows by y and deals each
+band across its strip by x, keeping the placer's order, and moves the repair
+buffers over the slices across the nearest free edge. Legalization takes 10 s
+(run 4).
+
+With no fanout limit in Liberty or the SDC, `repair_design` met slew on the
+high-fanout nets with chains of buffers along the strip. A limit of 16 builds
+trees instead, and the electrical report fell from 992 KB to 62 KB (run 5).
+The mode register then set the worst paths, and each front end now keeps its
+own copy of the mode (run 6).
+
+The worst paths are now the pass select's own logic inside one front end,
+12 gates and 14 fanout and wire buffers from `old_bank` to the atomic SRAM
+flags and the held banks. The packing keeps the placer's order but is not
+timing-driven, so a cone can spread over the strip's 196 um height.
+
+### Placement counts, run 6
+
+| Cells | Count |
+|---|---|
+| Logic, flops included | 42,485 |
+| Repair buffers | 18,124 |
+| Port buffers | 1,001 |
+| Tie cells (scan inputs, until the chains are stitched) | 11,114 |
+| Tap cells | 8,554 |
+
+Strip utilization after legalization: west 66.6%, east 66.5% (61.5% and 60.9%
+after the packing, before repair).
+
+### Routing estimate, run 6
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              781187        390432           49.98%             9 /  0 / 14815
+    M4              799715        364901           45.63%            11 /  0 / 31990
+    M6             1088742        643872           59.14%            21 /  1 / 143137
+    M7             1768690        389409           22.02%             1 /  8 / 18603
+    Total          6271954       2656312           42.35%            44 / 21 / 218894
+
+Total overflow fell from 888,972 at 8 lanes (e833941) to 218,894, and M6 from
+108% to 59% of its resource, but the route still ends with congestion
+(GRT-0115). Setup on the routes reads -815.2 ps.
+
+![Placement density, run 6](lds_placed.png)
+
+![Routing congestion, run 6](lds_congestion.png)
+
+### Not done
+
+- `repair_timing -setup` on run 6's placement (eight threads, 20% of the
+  endpoints) made no move in its first 20 minutes and was stopped. The flow has
+  no timing repair before the clock tree yet.
+- The top has no clock tree, routing or GDS, and its scan chains are not
+  stitched.
+
+# First placement at 8 lanes (e833941)
+
 
 The top is floorplanned from the placed slice's abstract and placed with ideal clocks, using
 `make -C flow/lds place` (synthesis, slice views, floorplan, grid, placement). The slice views come
@@ -35,7 +128,6 @@ lie 6 nm off track, because the M3 and M5 track offsets (9 and 12 nm) leave no m
 both on track. The grid joins all slice supply straps, and no supply shape lies in the keep-out
 (checked in `pdn.tcl`).
 
-![Floorplan](lds_floorplan.png)
 
 ## Placement
 
@@ -116,7 +208,6 @@ Strip utilization after legalization (`reports/strips_detailed.txt`):
     strips: west strip 39.744 um wide at detailed, cells 4870.5 um2 in rows of 7779.1 um2, 62.6%
     strips: east strip 39.666 um wide at detailed, cells 4851.3 um2 in rows of 7768.2 um2, 62.5%
 
-![Placement density after legalization](lds_placed.png)
 
 ### Timing
 
@@ -176,7 +267,6 @@ besides their supply pins, is overbooked, and M4 and M2 overflow in the strips a
 Setup on the routes reads -3948.6 ps at the slow corner. The slices show red in the map because their
 abstract blocks M2 to M5.
 
-![Routing congestion after placement](lds_congestion.png)
 
 ## Not done or not checked
 
