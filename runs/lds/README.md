@@ -85,7 +85,7 @@ Total overflow fell from 888,972 at 8 lanes (e833941) to 218,894, and M6 from
 ### Not done
 
 - `repair_timing -setup` on run 6's placement (eight threads, 20% of the
-  endpoints) made no move in its first 20 minutes and was stopped. The flow has
+  endpoints) made no move in its first 18 minutes and was stopped. The flow has
   no timing repair before the clock tree yet.
 - The top has no clock tree, routing or GDS, and its scan chains are not
   stitched.
