@@ -93,7 +93,7 @@ end of the table.
      - Compare-swap pairs with masked lanes are undefined.
      - minor
      - The even lane's mask bit activates the pair, and the odd lane is not
-       decoded and returns 0. A wave32 compare-swap takes 64/``LANES`` cycles.
+       decoded and returns 0. A wave32 compare-swap takes ceil(64/``LANES``) beats.
      - ``+test=cmpswap`` sends directed beats with every mask combination of
        each pair and checks them against the reference model.
    * - 10
@@ -151,7 +151,8 @@ end of the table.
      - minor
      - The testbench masks the last beat of a wave to the lanes that remain.
        The design was not at fault.
-     - The three runs passed at 6 lanes with the corrected waves. The released
-       testbench was not run again at 6 lanes.
+     - The three runs passed at 6 lanes with the corrected waves. The
+       testbench now runs at 6 lanes, the released width, and all 12 runs
+       pass.
 
 
