@@ -4,8 +4,7 @@ The top is floorplanned from the slice's abstract and placed with ideal clocks b
 `make -C flow/lds place`, then routed globally for its congestion by
 `make -C flow/lds congestion` (M2 to M7, adjustment 0.25, clocks left out). The
 runs below were made at 6 lanes on the routed slice's views, with four or eight
-threads as given. The pictures are those of the last run (ae21901 with the
-flow of 8f80bc9).
+threads as given. The placement pictures are those of run 7 and the congestion map that of run 6.
 
 ## Runs at 6 lanes
 
@@ -17,8 +16,9 @@ flow of 8f80bc9).
 | 4 | 132c248, front ends packed into their strips | -741.3 ps | -537,200 ps (1,763) | `rst_q` to the beat buffer through a chain of 30 slew buffers, 321 um |
 | 5 | as 4, with a fanout limit of 16 for `repair_design` | -933.5 ps | -553,965 ps (1,746) | applied mode register in the spine into the decode, 32 levels, 508 um |
 | 6 | ae21901: a copy of the mode in each front end | -766.8 ps | -528,625 ps (2,023) | `old_bank` to `atomic_even_n` inside `u_fe_a`, 30 levels, 346 um |
+| 7 | ae21901, with `improve_placement` after legalization | -679.9 ps | -423,487 ps (1,797) | the same, 30 levels, 364 um |
 
-Runs 1 to 3 used four threads, runs 4 to 6 eight. Hold at the fast corner is met in
+Runs 1 to 3 used four threads, runs 4 to 7 eight. Hold at the fast corner is met in
 every run (worst +2.8 ps with ideal clocks).
 
 ### Cause and fix
@@ -45,14 +45,16 @@ With no fanout limit in Liberty or the SDC, `repair_design` met slew on the
 high-fanout nets with chains of buffers along the strip. A limit of 16 builds
 trees instead, and the electrical report fell from 992 KB to 62 KB (run 5).
 The mode register then set the worst paths, and each front end now keeps its
-own copy of the mode (run 6).
+own copy of the mode (run 6). The detailed placement optimizer
+(`improve_placement`) then shortens the packed nets in about four minutes
+(run 7).
 
 The worst paths are now the pass select's own logic inside one front end,
 12 gates and 14 fanout and wire buffers from `old_bank` to the atomic SRAM
 flags and the held banks. The packing keeps the placer's order but is not
 timing-driven, so a cone can spread over the strip's 196 um height.
 
-### Placement counts, run 6
+### Placement counts, run 6 (run 7 moves cells only)
 
 | Cells | Count |
 |---|---|
@@ -78,7 +80,7 @@ Total overflow fell from 888,972 at 8 lanes (e833941) to 218,894, and M6 from
 108% to 59% of its resource, but the route still ends with congestion
 (GRT-0115). Setup on the routes reads -815.2 ps.
 
-![Placement density, run 6](lds_placed.png)
+![Placement density, run 7](lds_placed.png)
 
 ![Routing congestion, run 6](lds_congestion.png)
 
