@@ -9,7 +9,7 @@ OPENROAD_CHECK = openroad -no_init -exit
 .PHONY: help ci bench mutants xcheck model place slice top check-floorplan signoff clean \
         ci-slice-place ci-slice-early ci-top-views ci-top-synth ci-top-early ci-bench ci-slice-mutants ci-top-mutants ci-bank-tb \
         ci-xcheck ci-xcheck-fault ci-top-pdn ci-check-floorplan ci-check-floorplan-fault \
-        ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault cell-mix
+        ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault cell-mix flat-timing
 
 help:
 	@echo "make ci               checks of every landing (.ci/run calls this)"
@@ -22,6 +22,7 @@ help:
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed databases"
 	@echo "make scan-shift       shift simulation through every chain of the stitched slice"
 	@echo "make cell-mix         SLVT share and hold-buffer area of the routed slice"
+	@echo "make flat-timing      flat timing of the top with the slices' netlists and SPEF"
 	@echo "make signoff          every level from a clean build to GDS, then signoff and the own checks"
 
 # Testbench, mutants and the four-state check
@@ -61,6 +62,10 @@ cell-mix:
 	CELL_MIX_DB=build/lds_slice/final.odb $(OPENROAD_CHECK) scripts/cell_mix.tcl
 	CELL_MIX_DB=build/lds_slice/final.odb bash scripts/cell_mix_fault.sh
 
+# Flat timing of the top with each slice's netlist and SPEF, every mode and corner
+flat-timing:
+	bash scripts/flat_timing.sh
+
 # Full rebuild and sign-off, slice first
 signoff:
 	$(MAKE) -C flow/lds_slice clean
@@ -71,7 +76,7 @@ signoff:
 	$(SIGNOFF) run signoff/lds.toml --out build/signoff/lds
 	bash scripts/xcheck.sh
 	$(MAKE) check-floorplan
-	$(MAKE) scan-shift cell-mix
+	$(MAKE) scan-shift cell-mix flat-timing
 
 # CI steps: the slice on cores 0-7, the top's synthesis on 8-11, the benches on 12-14.
 # Thread counts are fixed, so that placement repeats exactly.
@@ -132,4 +137,4 @@ ci-scan-shift:
 
 clean:
 	rm -rf build/lds_slice build/lds build/signoff build/ci build/xcheck build/xcheck_fault build/top_views \
-	  build/scan_shift build/scan_shift_fault build/cell_mix_fault
+	  build/scan_shift build/scan_shift_fault build/cell_mix_fault build/flat_timing build/flat_timing_fault

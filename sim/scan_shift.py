@@ -795,7 +795,7 @@ def command_trace(options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation helper")
+    parser = argparse.ArgumentParser(description="Scan shift simulation")
     commands = parser.add_subparsers(dest="command", required=True)
 
     cells = commands.add_parser("cells", help="write the cell models that the netlists use")
