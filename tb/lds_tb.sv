@@ -1443,6 +1443,20 @@ module lds_tb;
                    list[0].latency(), list[1].latency(), list[2].latency(), list[3].latency()));
     read_windows(0, 2048);
     write_behind_atomic();
+
+    note("beats of one core on its own words of every bank, against reads of the other core");
+    for (int half = 0; half < 2; half++)
+      for (int ordered = 0; ordered < 2; ordered++)
+        contention_order(half, ordered);
+
+    note("a write of one core a cycle behind an add of the other on one word, with two results buffered");
+    for (int half = 0; half < 2; half++)
+      for (int x_near = 0; x_near < 2; x_near++) begin
+        for (int bank = 0; bank < 16; bank++)
+          cancel_phase(half, bank, x_near);
+        note($sformatf("  every bank of half %0s, adds of core %0s, writes of core %0s: every word as one order gives",
+                       core_name(half), core_name(x_near ? half : 1 - half), core_name(x_near ? 1 - half : half)));
+      end
   endtask
 
   // A plain write one, two or three beats behind an atomic on the same word
@@ -1524,11 +1538,229 @@ module lds_tb;
       end
     end
 
+    // The same on every bank of a half. The reads in the gap use the other
+    // SRAM, so that the pacing of atomics cannot move the write.
+    note($sformatf("plain writes one to three beats behind atomic adds on %0d banks at once", LANES));
+    for (int c = 0; c < 2; c++) begin
+      for (int far = 0; far < 2; far++) begin
+        for (int gap = 1; gap <= 3; gap++) begin
+          for (int part = 0; part < (16 + LANES - 1) / LANES; part++) begin
+            lane_mask_t lanes;
+            group = traffic::own_word(c, 32 * (8 + 2 * (trial % 24)) + 16 * (c ^ far));
+            other = group + 32 + LANES * part;
+            groups.push_back(group);
+            list.delete();
+            lanes = ALL;
+            for (int i = 0; i < LANES; i++)
+              lanes[i] = LANES * part + i < 16;
+            b = traffic::stride_beat(c, OP_ADD, group + LANES * part, lanes);
+            b.not_before = cycle + 2;
+            list.push_back(b);
+            for (int k = 1; k < gap; k++)
+              list.push_back(traffic::stride_beat(c, OP_READ, other + 64 * (k - 1), lanes));
+            list.push_back(traffic::stride_beat(c, OP_WRITE, group + LANES * part, lanes));
+            list.push_back(traffic::stride_beat(c, OP_READ, group + LANES * part, lanes));
+            b = traffic::stride_beat(c, OP_ADD, group + LANES * part, lanes);
+            b.data = {LANES{32'd1}};
+            list.push_back(b);
+            foreach (list[k])
+              offer(list[k]);
+            wait_idle();
+            trial++;
+          end
+          note($sformatf("  core %0s %0s, writes %0d %0s behind the adds: reads and later adds saw the written words",
+                         core_name(c), far ? "far" : "near", gap, gap == 1 ? "beat" : "beats"));
+        end
+      end
+    end
+
     // what the adds and writes left
     foreach (groups[g])
       for (int k = 0; k < 32; k += LANES)
         offer(traffic::stride_beat(groups[g] >> 13, OP_READ, groups[g] + k, ALL));
     wait_idle();
+  endtask
+
+  // One core works on words of its own in eight banks of a half while the
+  // other core reads them: pairs of beats on one word at gaps of 1 to 8
+  // cycles, each first beat met by a read at every bank, then random beats
+  // against reads in every cycle. However often the banks refuse the first
+  // core, its operations on one word must apply in acceptance order.
+  task automatic contention_order(input int half, input int ordered);
+    lds_beat  b;
+    lds_beat  last;
+    int       hammer;
+    int       words [16][$];
+    int       pool [16][$];
+    int       lanes;
+    int       lane;
+    int       beats;
+    int       skew;
+    int       bank [LANES];
+    longint   at;
+    longint   start;
+    bit [3:0] first_ops [3] = '{OP_WRITE, OP_ADD, OP_SWAP};
+    bit [3:0] second_ops [3] = '{OP_READ, OP_ADD, OP_WRITE};
+    bit [3:0] ops [5] = '{OP_WRITE, OP_READ, OP_ADD, OP_SWAP, OP_READ};
+
+    hammer = 1 - ordered;
+    start = cycle;
+    beats = 0;
+    for (int j = 0; j < 16; j++) begin
+      for (int k = 0; k < 3; k++)
+        words[j].push_back(sram_word(ordered, half, j, 1 + k) + (k == 2 ? 32 : 0));
+      for (int k = 0; k < 4; k++)
+        pool[j].push_back(sram_word(hammer, half, j, 8 + k));
+    end
+
+    // A far lane reaches its bank a cycle after a near lane.
+    skew = half == ordered ? -1 : 1;
+
+    // two groups of banks, lanes turned by none or half a group
+    for (int step = 0; step < 4; step++) begin
+      // pairs and meeting reads, turned one bank further at each gap
+      at = cycle + 6;
+      for (int gap = 1; gap <= 8; gap++) begin
+        for (int i = 0; i < LANES; i++)
+          bank[i] = 8 * (step % 2) + (i + gap + 4 * (step / 2)) % 8;
+        for (int k = 0; k < 2; k++) begin
+          b = new(ordered);
+          b.op = k == 0 ? first_ops[$urandom_range(0, 2)] : second_ops[$urandom_range(0, 2)];
+          b.mask = ALL;
+          b.wave = 5'($urandom);
+          for (int i = 0; i < LANES; i++) begin
+            b.addr[i] = traffic::byte_addr(words[bank[i]][step / 2]);
+            b.data[i] = traffic::random_word();
+          end
+          b.not_before = at + (k == 0 ? 0 : gap);
+          offer(b);
+        end
+        b = traffic::stride_beat(hammer, OP_READ, 0, ALL);
+        for (int i = 0; i < LANES; i++)
+          b.addr[i] = traffic::byte_addr(pool[bank[i]][beats % 4]);
+        b.not_before = at + skew;
+        beats++;
+        offer(b);
+        at += gap + 16;
+      end
+      wait_idle(1000);
+
+      // random beats against reads in every cycle
+      for (int i = 0; i < LANES; i++)
+        bank[i] = 8 * (step % 2) + (i + 4 * (step / 2)) % 8;
+      at = cycle + 6;
+      for (int k = 0; k < 8; k++) begin
+        b = new(ordered);
+        b.op = ops[$urandom_range(0, 4)];
+        b.wave = 5'($urandom);
+        lanes = $urandom_range(0, 3) == 0 ? $urandom_range(2, 3) : 1;
+        for (int j = 0; j < lanes; j++) begin
+          lane = $urandom_range(0, LANES - 1);
+          b.mask[lane] = 1'b1;
+          b.addr[lane] = traffic::byte_addr(words[bank[$urandom_range(0, LANES - 1)]][j == 0 ? $urandom_range(0, 1) : $urandom_range(0, 2)]);
+        end
+        for (int i = 0; i < LANES; i++) begin
+          b.data[i] = traffic::random_word();
+          if (!b.mask[i])
+            b.addr[i] = 16'($urandom);
+        end
+        b.not_before = at;
+        at += $urandom_range(1, 6);
+        offer(b);
+      end
+      last = b;
+      drain_deadline = cycle + 1000;
+      while (!last.done) begin
+        if (agent[hammer].offer.size() < 2) begin
+          b = traffic::stride_beat(hammer, OP_READ, 0, ALL);
+          for (int i = 0; i < LANES; i++)
+            b.addr[i] = traffic::byte_addr(pool[bank[i]][beats % 4]);
+          beats++;
+          offer(b);
+        end
+        @(clk_tick);
+      end
+      wait_idle(1000);
+    end
+    note($sformatf("  core %0s %0s against %0d read beats of core %0s on every bank of half %0s: %0d cycles, every word in order",
+                   core_name(ordered), half == ordered ? "near" : "far", beats, core_name(hammer), core_name(half), cycle - start));
+  endtask
+
+  // Core X adds on four words of one SRAM while core Y reads there, so that
+  // the bank's write buffer holds two results when core Y writes the fourth
+  // word one cycle behind core X's add on it. Whichever of the two comes
+  // first, the fourth word must end as that order gives, and the other
+  // words must keep their sums.
+  task automatic cancel_phase(input int half, input int bank, input bit x_near);
+    lds_beat   b;
+    lds_beat   add;
+    lds_beat   write;
+    int        x;
+    int        y;
+    int        core;
+    int        word;
+    int        lane;
+    int        index;
+    longint    at;
+    bit [31:0] old;
+    bit [31:0] seen;
+    bit [31:0] want;
+    // core (0 is X), operation, word, cycle at the bank
+    int        plan [10][4] = '{
+      '{0, OP_ADD, 16, 0}, '{1, OP_READ, 20, 1}, '{0, OP_ADD, 17, 2}, '{1, OP_READ, 21, 3},
+      '{0, OP_ADD, 18, 5}, '{1, OP_READ, 22, 6}, '{0, OP_ADD, 19, 7}, '{1, OP_WRITE, 19, 8},
+      '{1, OP_READ, 20, 9}, '{1, OP_READ, 21, 10}};
+
+    x = x_near ? half : 1 - half;
+    y = 1 - x;
+    index = lds_ref::word_index(x, traffic::byte_addr(sram_word(x, half, bank, 19)), 1'b1);
+    old = model.mem[index];
+    if (!model.known[index])
+      error("bench: the word for the cancelled add is not known");
+
+    // A near lane reaches its bank three cycles after acceptance, a far lane four.
+    at = cycle + 8;
+    foreach (plan[k]) begin
+      core = plan[k][0] == 0 ? x : y;
+      word = sram_word(plan[k][2] == 19 ? x : core, half, bank, plan[k][2]);
+      lane = $urandom_range(0, LANES - 1);
+      b = traffic::stride_beat(core, 4'(plan[k][1]), 0, lane_mask_t'(1) << lane);
+      b.addr[lane] = traffic::byte_addr(word);
+      b.not_before = at + plan[k][3] - (core == half ? 3 : 4);
+      if (plan[k][2] == 19) begin
+        b.shared = 1'b1;
+        if (core == x) begin
+          add = b;
+        end else begin
+          b.data[lane] = ~old;
+          write = b;
+        end
+      end
+      offer(b);
+    end
+    wait_idle();
+
+    // read back the four words
+    b = traffic::stride_beat(x, OP_READ, 0, 8'h07);
+    for (int i = 0; i < 3; i++)
+      b.addr[i] = traffic::byte_addr(sram_word(x, half, bank, 16 + i));
+    offer(b);
+    b = traffic::stride_beat(x, OP_READ, 0, ALL);
+    b.addr = {LANES{traffic::byte_addr(sram_word(x, half, bank, 19))}};
+    b.shared = 1'b1;
+    offer(b);
+    wait_idle();
+    seen = add.got[$clog2(add.mask)];
+    want = ~old;
+    if (seen == ~old)
+      want = seen + add.data[$clog2(add.mask)];
+    else if (seen != old)
+      error($sformatf("add of core %0s on word 0x%04h returned 0x%08h, neither the old word 0x%08h nor the written 0x%08h",
+                      core_name(x), sram_word(x, half, bank, 19), seen, old, ~old));
+    if (b.got[0] != want)
+      error($sformatf("word 0x%04h left at 0x%08h after an add of core %0s that saw 0x%08h and a write of core %0s a cycle behind it, not 0x%08h",
+                      sram_word(x, half, bank, 19), b.got[0], core_name(x), seen, core_name(y), want));
+    model.store(index, b.got[0]);
   endtask
 
   task automatic test_cmpswap();
@@ -1661,6 +1893,7 @@ module lds_tb;
       if (conflicts == 0 && (per_wave[0] > real'(WAVE_BEATS) || per_wave[1] > real'(WAVE_BEATS)))
         error($sformatf("offset %0d is conflict-free but took more than %0d cycles per wave32", offset, WAVE_BEATS));
     end
+    conflict_free_phase(300, 1024, 1024);
 
     // several lanes of one beat on one bank
     for (int phase = 0; phase < 2; phase++) begin
@@ -1697,6 +1930,7 @@ module lds_tb;
       read_windows(512, 512);
     end
     atomic_read_stream();
+    conflict_free_phase(300, 1024, 1024);
   endtask
 
   // Add beats and read beats in turn from one core, each lane on its own
@@ -1738,6 +1972,186 @@ module lds_tb;
                      core_name(c), count_conflicts(0, 0, 1'b0), count_overload(0, 0, 1'b0)));
     end
     read_windows(0, 32 * beats);
+  endtask
+
+  // Schedule of lanes at banks and SRAMs, by cycle
+  class conflict_free;
+    int         bank_word [longint];
+    int         bank_beat [longint];
+    bit         bank_read [longint];
+    bit         sram_lane [longint];
+    bit         sram_atomic [longint];
+    int         serial;
+
+    function new();
+      serial = 0;
+    endfunction
+
+    static function longint key(longint at, int unit);
+      return at * 64 + unit;
+    endfunction
+
+    // Check the conflict-free rules for one lane
+    function bit fits(lds_beat b, int index, longint at);
+      int bank;
+      int sram;
+      bit atomic;
+      bank = lds_ref::bank_of(index);
+      sram = lds_ref::sram_of(index);
+      atomic = is_atomic(b.op);
+      if (bank_word.exists(key(at, bank)))
+        return bank_beat[key(at, bank)] == serial && bank_word[key(at, bank)] == index
+               && bank_read[key(at, bank)] && !atomic && b.op != OP_WRITE;
+      if (sram_atomic.exists(key(at - 1, sram)))
+        return 1'b0;
+      if (atomic && sram_lane.exists(key(at + 1, sram)))
+        return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function void take(lds_beat b, int index, longint at);
+      int bank;
+      int sram;
+      bank = lds_ref::bank_of(index);
+      sram = lds_ref::sram_of(index);
+      bank_word[key(at, bank)] = index;
+      bank_beat[key(at, bank)] = serial;
+      bank_read[key(at, bank)] = !is_atomic(b.op) && b.op != OP_WRITE;
+      sram_lane[key(at, sram)] = 1'b1;
+      if (is_atomic(b.op))
+        sram_atomic[key(at, sram)] = 1'b1;
+    endfunction
+
+    // Place a beat's lanes; a lane without a free bank is masked off
+    function void place(lds_beat b, longint issue, int base, int words, bit paired);
+      lane_mask_t active;
+      bit         placed;
+      int         index;
+      int         other;
+      longint     at;
+      serial++;
+
+      // now and then a read of one word on every lane
+      if ($urandom_range(0, 7) == 0 && !is_atomic(b.op) && b.op != OP_WRITE) begin
+        other = traffic::own_word(b.core, base + $urandom_range(0, words - 1));
+        for (int i = 0; i < LANES; i++)
+          b.addr[i] = traffic::byte_addr(other);
+        index = lds_ref::word_index(b.core, b.addr[0], paired);
+        at = issue + 2 + longint'(lds_ref::lane_far(b.core, b.addr[0], paired));
+        if (fits(b, index, at))
+          take(b, index, at);
+        else
+          b.mask = '0;
+        return;
+      end
+      active = lds_ref::active_lanes(b.op, b.mask);
+      for (int i = 0; i < LANES; i++) begin
+        if (!active[i]) begin
+          b.addr[i] = 16'($urandom);
+          continue;
+        end
+        placed = 1'b0;
+        // a read lane may share the word of a lower lane
+        if (!is_atomic(b.op) && b.op != OP_WRITE && i > 0 && $urandom_range(0, 3) == 0) begin
+          other = $urandom_range(0, i - 1);
+          if (b.mask[other]) begin
+            b.addr[i] = traffic::byte_addr(b.addr[other] >> 2);
+            placed = 1'b1;
+          end
+        end
+        for (int attempt = 0; attempt < 16 && !placed; attempt++) begin
+          b.addr[i] = traffic::byte_addr(traffic::own_word(b.core, base + $urandom_range(0, words - 1)));
+          index = lds_ref::word_index(b.core, b.addr[i], paired);
+          at = issue + 2 + longint'(lds_ref::lane_far(b.core, b.addr[i], paired));
+          if (fits(b, index, at)) begin
+            take(b, index, at);
+            placed = 1'b1;
+          end
+        end
+        if (!placed)
+          b.mask[i] = 1'b0;
+      end
+    endfunction
+  endclass
+
+  // Random traffic of both cores that the interface counts as conflict-free,
+  // from empty write buffers. Every beat must be taken in the cycle in which
+  // it is offered, and return in cycle acceptance + 7 (near) or + 9 (far), or
+  // in the cycle after the core's previous return if that is later.
+  task automatic conflict_free_phase(input int beats, input int base, input int words);
+    conflict_free plan;
+    lds_beat      list [2][$];
+    lds_beat      b;
+    longint       issue [2];
+    longint       want;
+    longint       previous;
+    int           gaps;
+    int           shared;
+    int           early;
+    int           late;
+
+    note($sformatf("random conflict-free traffic of both cores, %0s mode, %0d beats each",
+                   decode_paired ? "paired" : "split", beats));
+    fill_windows(base, words);
+    wait_cycles(8);
+    plan = new();
+    gaps = 0;
+    shared = 0;
+    issue[0] = cycle + 4;
+    issue[1] = issue[0] + $urandom_range(0, 3);
+    for (int k = 0; k < beats; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        if ($urandom_range(0, 15) == 0) begin
+          issue[c] += $urandom_range(1, 3);
+          gaps++;
+        end
+        b = new(c);
+        b.op = traffic::random_op();
+        b.mask = $urandom_range(0, 31) == 0 ? '0 : traffic::random_mask();
+        b.wave = 5'($urandom);
+        for (int i = 0; i < LANES; i++)
+          b.data[i] = traffic::random_word();
+        plan.place(b, issue[c], base, words, decode_paired);
+        for (int i = 1; i < LANES; i++)
+          if (b.mask[i] && b.addr[i][15:2] == b.addr[0][15:2] && b.mask[0] && !is_atomic(b.op) && b.op != OP_WRITE)
+            shared++;
+        b.not_before = issue[c];
+        issue[c]++;
+        list[c].push_back(b);
+        offer(b);
+      end
+    end
+    track_latency = 1'b1;
+    wait_idle();
+    track_latency = 1'b0;
+
+    early = 0;
+    late = 0;
+    for (int c = 0; c < 2; c++) begin
+      previous = -1;
+      foreach (list[c][k]) begin
+        b = list[c][k];
+        if (b.accepted != b.not_before) begin
+          late++;
+          error($sformatf("conflict-free beat %0d of core %0s offered in cycle %0d but taken in cycle %0d (%0s)",
+                          k, core_name(c), b.not_before, b.accepted, b.describe()));
+        end
+        want = b.accepted + (b.far ? 9 : 7);
+        if (previous + 1 > want)
+          want = previous + 1;
+        if (b.returned != want) begin
+          if (b.returned < want)
+            early++;
+          else
+            late++;
+          error($sformatf("conflict-free %0s beat %0d of core %0s returned at latency %0d, not %0d (%0s)",
+                          b.far ? "far" : "near", k, core_name(c), b.latency(), want - b.accepted, b.describe()));
+        end
+        previous = b.returned;
+      end
+    end
+    note($sformatf("  %0d beats per core in %0d cycles with %0d gaps and %0d read lanes sharing lane 0's word: %0d late, %0d early",
+                   beats, list[0][$].accepted - list[0][0].accepted + 1, gaps, shared, late, early));
   endtask
 
   // Cycles that a lone near beat adds for lanes meeting at one bank: one for
@@ -1800,6 +2214,13 @@ module lds_tb;
     end
     wait_idle();
     read_windows(1024, 256);
+
+    note("atomics of one core every fourth cycle on one SRAM, reads of the other in between");
+    fill_windows(0, 1024);
+    for (int half = 0; half < 2; half++)
+      for (int bank = 0; bank < 16; bank++)
+        for (int near_atomics = 0; near_atomics < 2; near_atomics++)
+          claim_phase(half, bank, near_atomics);
 
     note("both cores on one bank, every cycle");
     for (int offset = 0; offset < 4; offset++)
@@ -1899,6 +2320,38 @@ module lds_tb;
       b.addr[i] = traffic::byte_addr(pool[$urandom_range(0, pool.size() - 1)]);
     return b;
   endfunction
+
+  // One source sends an atomic on a new word of one SRAM every fourth cycle
+  // and the other reads there in the three cycles between, so the SRAM is
+  // never idle and the write buffer fills. Either source can be refused,
+  // and the reads must still finish once the atomics have stopped.
+  task automatic claim_phase(input int half, input int bank, input bit near_atomics);
+    lds_beat b;
+    int      atomic_core;
+    int      read_core;
+    int      shift;
+    longint  at;
+
+    atomic_core = near_atomics ? half : 1 - half;
+    read_core = 1 - atomic_core;
+
+    // A near lane reaches its bank three cycles after acceptance, a far lane four.
+    shift = near_atomics ? -1 : 1;
+    at = cycle + 4;
+    for (int k = 0; k < 6; k++) begin
+      b = traffic::stride_beat(atomic_core, OP_ADD, 0, lane_mask_t'(1) << k);
+      b.addr[k] = traffic::byte_addr(sram_word(atomic_core, half, bank, 8 + k));
+      b.not_before = at + 4 * k;
+      offer(b);
+      for (int j = 1; j <= 3; j++) begin
+        b = traffic::stride_beat(read_core, OP_READ, 0, lane_mask_t'(1) << j);
+        b.addr[j] = traffic::byte_addr(sram_word(read_core, half, bank, j));
+        b.not_before = at + 4 * k + j + shift;
+        offer(b);
+      end
+    end
+    wait_idle(1000);
+  endtask
 
   // Both cores on one bank in every cycle, core B starting offset cycles
   // later. The round-robin pick serves the loser of a collision at the next
