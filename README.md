@@ -4,14 +4,15 @@ Vaasa-LDS is the 64 KB local data share that the two shader cores of a
 work-group processor share. It is built in ASAP7 for 1.1 GHz (909 ps) as two
 levels: the bank slice `lds_slice`, hardened once and placed eight times, and
 the top `lds`, which holds the two front ends, the far crossbars and the mode
-control. Each core sends beats of 8 lanes. In split mode a core sees its own
-32 KB half, and in paired mode both cores share all 64 KB across the seam. The
-data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
+control. Each core sends beats of 6 lanes (`LANES`). In split mode a core sees
+its own 32 KB half, and in paired mode both cores share all 64 KB across the
+seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 
 ![Routed bank slice](runs/lds_slice/lds_slice_routed.png)
 
-The design is not signed off. The slice is routed to GDS with three misses, and
-the top is floorplanned but its placement does not converge yet (see Status).
+The design is not signed off. The slice is routed to GDS and passes every
+sign-off check except the record of its figures. The top is placed but misses
+timing by 680 ps and its global route overflows (see Status).
 
 ## Documents
 
@@ -46,7 +47,10 @@ steps side by side on fixed cores and prints a summary line:
 - the slice flow through placement and scan stitching, and `signoff run
   --early` on the placed slice and on the synthesized top,
 - the top's floorplan and power grid on the placed slice's views, and
-  `scripts/check_floorplan.tcl` on both levels (and its planted fault).
+  `scripts/check_floorplan.tcl` on both levels (and its planted fault),
+- the SLVT share and hold-buffer check (`scripts/cell_mix.tcl`, and its
+  planted fault) and the scan shift simulation (`scripts/scan_shift.sh`) on
+  the stitched slice.
 
 ## Make targets
 
@@ -59,37 +63,41 @@ steps side by side on fixed cores and prints a summary line:
 | `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
 | `make place` | Top through placement on the placed slice's views |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
+| `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
+| `make cell-mix` | SLVT share and hold-buffer area of the routed slice, and the planted fault |
+| `make flat-timing` | Flat timing of the top with each slice's netlist and SPEF, every mode and corner |
 | `make signoff` | Both levels from a clean build, `signoff run` on each, and the own checks |
 
 ## Targets and results
 
 Figures come from the runs named beside them. A run named by a folder is a
-`signoff run` or flow run of that commit, recorded under `runs/`.
+`signoff run` of that commit; the flow runs are recorded under `runs/`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | -22.7 ps (48 endpoints, SRAM write data) | slice sign-off `slice_full`, f84e90f |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps | -4025 ps (register to register -990.5 ps) | `make -C flow/lds place`, e833941 |
-| Hold at FF, slice | 0 with 5 ps uncertainty | +2.2 ps | `slice_full`, f84e90f |
-| Hold at FF, top (placed, ideal clocks) | 0 | no violation | e833941 |
-| Data transition / clock transition, slice | 150 ps / 60 ps | met / 19.5 ps | `slice_full`, f84e90f |
-| Data transition, top (placed) | 150 ps | 17,742 report lines of violations | e833941 |
-| Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload`, 49f0f8c |
-| Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 4.0000 / 4 = 1.0 | testbench `workload`, 49f0f8c |
-| Slice cells (logic, sign-off count) | 40,000 | 12,906 | `slice_full`, f84e90f |
-| Top cells (logic, sign-off count) | 54,000 (1.5 x 36,000) | 52,938 | `--only size`, 49f0f8c |
-| Static drop, slice share | 1% per rail | VDD 1.07% | `slice_full`, f84e90f |
-| Slice utilization at the floorplan | 53% | 53.7% | `scripts/check_floorplan.tcl`, e833941 |
-| Channels between slices | at most 12 um | 11.952 um | `scripts/check_floorplan.tcl`, e833941 |
-| Keep-out | 30 x 30 um, all layers, on the seam | 30.078 x 30.240 um, all layers, on the seam | `scripts/check_floorplan.tcl`, e833941 |
-| Outline | about twice as wide as tall | 537.354 x 201.420 um, 2.7 | top floorplan, e833941 |
-| Edges, layers, slice orientation, SRAM pairs, strips, slice scan chains | as specified | all 30 checks pass; the top's chains are not stitched yet | `make check-floorplan`, e833941 and 9be10f2 |
-| SLVT share | at most 28% of cells | not measured | |
-| Hold buffers | under 8% of cell area per level | not measured (2,272 hold buffers, 12% of the slice's cells) | `slice_full`, f84e90f |
-| DRC, slice | no class beyond a stock block's | pass, 0 flow markers | `slice_decks`, f84e90f |
-| Testbench mutants | at least 85% overall, 70% control | slice 29/30 and 16/20; top 23/30 and 14/20, a miss | CI run of a1644ed |
+| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +31.6 ps | slice sign-off `slice_full`, 6e51fdb layout |
+| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +12.4 ps | `slice_full` |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps | -679.9 ps (TNS -423,487 ps over 1,797 endpoints) | top placement run 7, ae21901 with the flow of 2a9a62f |
+| Hold at FF, top (placed, ideal clocks) | 0 | met (+2.7 ps) | top placement run 7 |
+| Static drop, slice share | 1% per rail | 0.59% (4.14 mV) | `slice_full` |
+| Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, ae21901 |
+| Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, ae21901 |
+| Placed cells, whole block | nearest 178,000 over the `LANES` choices | about 193,200 at 6 lanes (234,100 at 8) | `runs/lanes.md` |
+| Slice cells (logic, sign-off count) | 40,000 | 11,716 | `slice_full` |
+| Slice utilization at the floorplan | 53% | 52.8% (flow), 53.7% (floorplan check) | slice floorplan and `make check-floorplan` |
+| Channels between slices | at most 12 um | 11.952 um | `make check-floorplan`, run 7 |
+| Keep-out | 30 x 30 um, all layers, on the seam | 30.078 x 30.240 um, all layers, on the seam | `make check-floorplan`, run 7 |
+| Outline | about twice as wide as tall | 522.666 x 196.560 um, 2.66 | top floorplan, ae21901 |
+| Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass; the top's chains are not stitched yet | `make check-floorplan`, run 7 |
+| SLVT share | at most 28% of cells per level | slice 18.68%; top not routed (4.5% placed) | `make cell-mix`, routed slice |
+| Hold buffers | under 8% of cell area per level | slice 7.38%; top has no hold repair yet | `make cell-mix`, routed slice |
+| DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_full` |
+| Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
+| Coverage, slice level | 90% of lines and branches | pass (lines 100%) | `slice_full` |
+| Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full` |
+| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%) and 16 of 20 (80%) | `--only mutants`, testbench of e9fe132 |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
-| Four-state reset check | no unknown control output | pass, 246 cycles | `scripts/xcheck.sh`, 49f0f8c |
+| Four-state reset check | no unknown control output | pass | `scripts/xcheck.sh` in CI |
 
 ## Status
 
@@ -97,30 +105,33 @@ Closed:
 
 - Specification, interface, microarchitecture and review table, with the four
   cases of the second review settled (findings 11 to 14).
-- RTL at full size (8 slices, 64 SRAMs, `LANES` = 8), the testbench, the
-  reference model, the directed bank testbench and the Murphi models.
+- RTL at full size (8 slices, 64 SRAMs), with `LANES` = 6, the value nearest
+  178,000 placed cells (`runs/lanes.md`). The testbench, the reference model,
+  the directed bank testbench and the Murphi models.
 - Constraints for both levels and modes, with a bound on each synchronizer.
-- The slice flow from synthesis to GDS and views, and the landing checks.
+- The slice from synthesis to GDS and views. Its sign-off run passes every
+  check but the record (`runs/lds_slice/README.md`). The gate simulation
+  failed in that run on the testbench's reading of the power-up reset, and
+  passes since 132c248.
+- Own checks: floorplan and scan targets, SLVT share and hold-buffer area,
+  scan shift simulation, four-state reset check, and flat timing across the
+  levels, each seen to fail on a planted fault.
 
 Open (each miss stands in `signoff/pending`):
 
-- The slice misses setup by 22.7 ps on the SRAM write data and the drop by
-  0.07 points, and leaves 2.2 ps of hold where the top needs about 5 ps
-  (f84e90f). The flow at 9be10f2, with a finer SRAM grid and wider repair
-  margins, reached global route at +7.3 ps setup and +13.6 ps hold, but its
-  detailed route did not finish, so its drop and final timing are not
-  measured.
-- The top's placement misses timing by 4 ns and its global routing overflows.
-  The front end's logic was shortened in the RTL (-434 to -120 ps before
-  placement), but that netlist has not been placed yet. The top has no clock
-  tree, routing or GDS.
-- By placed count the block is about 205,000 cells at 8 lanes, and 6 lanes
-  would come nearer 178,000 (`runs/lanes.md`). The choice is to be taken again
-  once the top places near timing.
-- The top's mutation run catches 23 of 30 (26 are needed) since the front-end
-  timing change. The survivors cost cycles but not data, and need
-  cycle-exact throughput checks.
-- Own checks not built yet: flat timing across the levels, the scan shift
-  simulation, SLVT share, hold-buffer area, and the clock between the top and
-  the slices.
+- The top's placement misses setup by 679.9 ps, on the pass select inside each
+  front end (30 levels, about half of them fanout and wire buffers), and its
+  global route overflows (218,894 in total, M6 at 59% of its resource). The
+  runs and their causes are in `runs/lds/README.md`. The top has no clock tree,
+  routing or GDS, so its sign-off checks after placement stand open.
+- Flat timing runs, but on a top without a clock tree it judges nothing of the
+  design, and the clock between the top and the slices is not judged.
+- The top's scan chains are not stitched, so its scan shift is not simulated.
 - RTL freeze is not declared.
+
+## Figures and commits
+
+The slice figures come from the layout built at 6e51fdb (slice RTL unchanged
+since) and the sign-off run `slice_full` of it. The top's figures come from
+placement run 7 (RTL of ae21901, flow of 2a9a62f). The testbench figures come
+from `signoff run signoff/lds.toml --only lock,design,bench` at ae21901.
