@@ -9,7 +9,7 @@ OPENROAD_CHECK = openroad -no_init -exit
 .PHONY: help ci bench mutants xcheck model place slice top check-floorplan signoff clean \
         ci-slice-place ci-slice-early ci-top-views ci-top-synth ci-top-early ci-bench ci-slice-mutants ci-top-mutants ci-bank-tb \
         ci-xcheck ci-xcheck-fault ci-top-pdn ci-check-floorplan ci-check-floorplan-fault \
-        ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault cell-mix flat-timing
+        ci-coverage ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault cell-mix flat-timing
 
 help:
 	@echo "make ci               checks of every landing (.ci/run calls this)"
@@ -101,6 +101,9 @@ ci-top-early:
 ci-bench:
 	taskset -c 12-14 $(SIGNOFF) run signoff/lds_slice.toml -j 3 --only lock,design,bench --out build/signoff/bench_lds_slice
 	taskset -c 12-14 $(SIGNOFF) run signoff/lds.toml -j 3 --only lock,design,bench --out build/signoff/bench_lds
+
+ci-coverage:
+	taskset -c 12-14 $(SIGNOFF) run signoff/lds.toml -j 3 --only coverage --out build/signoff/coverage_lds
 
 ci-slice-mutants:
 	taskset -c 12-14 $(SIGNOFF) run signoff/lds_slice.toml -j 3 --only mutants --out build/signoff/mutants_lds_slice

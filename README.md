@@ -40,8 +40,8 @@ sign-off, together with OpenROAD-flow-scripts and its ASAP7 platform
 It installs the Debian packages it uses and runs `make ci`, which runs these
 steps side by side on fixed cores and prints a summary line:
 
-- the testbench on both levels (`signoff run --only lock,design,bench`) and the
-  mutation runs of both levels,
+- the testbench on both levels (`signoff run --only lock,design,bench`), the
+  top's coverage and the mutation runs of both levels,
 - the four-state reset check (`scripts/xcheck.sh`, and its planted fault) and
   the directed bank testbench (`scripts/bank_tb.sh`),
 - the slice flow through placement and scan stitching, and `signoff run
@@ -93,7 +93,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Hold buffers | under 8% of cell area per level | slice 7.38%; top has no hold repair yet | `make cell-mix`, routed slice |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_full` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
-| Coverage, slice level | 90% of lines and branches | pass (lines 100%) | `slice_full` |
+| Coverage | 90% of lines and branches | 100% of 703 lines and 155 branches | `--only coverage` on `signoff/lds.toml`, e9fe132 |
 | Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full` |
 | Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%) and 16 of 20 (80%) | `--only mutants`, testbench of e9fe132 |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
