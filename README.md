@@ -10,9 +10,9 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 
 ![Routed bank slice](runs/lds_slice/lds_slice_routed.png)
 
-The design is not signed off. The slice is routed to GDS and passes every
-sign-off check except the record of its figures. The top is placed but misses
-timing by 680 ps and its global route overflows (see Status).
+The design is not signed off. The slice is routed to GDS and signed off
+(SIGNOFF PASS, run `slice_full2`). The top is placed but misses timing by
+680 ps and its global route overflows (see Status).
 
 ## Documents
 
@@ -75,15 +75,15 @@ Figures come from the runs named beside them. A run named by a folder is a
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +31.6 ps | slice sign-off `slice_full`, 6e51fdb layout |
-| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +12.4 ps | `slice_full` |
+| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +31.6 ps | slice sign-off `slice_full2` (SIGNOFF PASS), layout of 6e51fdb |
+| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +12.4 ps | `slice_full2` |
 | Clock, top, setup at SS | placed WNS no worse than -45 ps | -679.9 ps (TNS -423,487 ps over 1,797 endpoints) | top placement run 7, ae21901 with the flow of 2a9a62f |
 | Hold at FF, top (placed, ideal clocks) | 0 | met (+2.7 ps) | top placement run 7 |
-| Static drop, slice share | 1% per rail | 0.59% (4.14 mV) | `slice_full` |
+| Static drop, slice share | 1% per rail | 0.59% (4.14 mV) | `slice_full2` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, ae21901 |
 | Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, ae21901 |
 | Placed cells, whole block | nearest 178,000 over the `LANES` choices | about 193,200 at 6 lanes (234,100 at 8) | `runs/lanes.md` |
-| Slice cells (logic, sign-off count) | 40,000 | 11,716 | `slice_full` |
+| Slice cells (logic, sign-off count) | 40,000 | 11,716 | `slice_full2` |
 | Slice utilization at the floorplan | 53% | 52.8% (flow), 53.7% (floorplan check) | slice floorplan and `make check-floorplan` |
 | Channels between slices | at most 12 um | 11.952 um | `make check-floorplan`, run 7 |
 | Keep-out | 30 x 30 um, all layers, on the seam | 30.078 x 30.240 um, all layers, on the seam | `make check-floorplan`, run 7 |
@@ -91,10 +91,10 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass; the top's chains are not stitched yet | `make check-floorplan`, run 7 |
 | SLVT share | at most 28% of cells per level | slice 18.68%; top not routed (4.5% placed) | `make cell-mix`, routed slice |
 | Hold buffers | under 8% of cell area per level | slice 7.38%; top has no hold repair yet | `make cell-mix`, routed slice |
-| DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_full` |
+| DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_full2` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
 | Coverage | 90% of lines and branches | 100% of 703 lines and 155 branches | `--only coverage` on `signoff/lds.toml`, e9fe132 |
-| Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full` |
+| Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full2` |
 | Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%) and 16 of 20 (80%) | `--only mutants`, testbench of e9fe132 |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
 | Four-state reset check | no unknown control output | pass | `scripts/xcheck.sh` in CI |
@@ -109,10 +109,10 @@ Closed:
   178,000 placed cells (`runs/lanes.md`). The testbench, the reference model,
   the directed bank testbench and the Murphi models.
 - Constraints for both levels and modes, with a bound on each synchronizer.
-- The slice from synthesis to GDS and views. Its sign-off run passes every
-  check but the record (`runs/lds_slice/README.md`). The gate simulation
-  failed in that run on the testbench's reading of the power-up reset, and
-  passes since 132c248.
+- The slice from synthesis to GDS and views, signed off: `signoff run
+  signoff/lds_slice.toml --record` at e9fe132 gave SIGNOFF PASS with 27 checks
+  passed, and its figures stand in `runs/signoff.csv`
+  (`runs/lds_slice/README.md`).
 - Own checks: floorplan and scan targets, SLVT share and hold-buffer area,
   scan shift simulation, four-state reset check, and flat timing across the
   levels, each seen to fail on a planted fault.
@@ -132,6 +132,6 @@ Open (each miss stands in `signoff/pending`):
 ## Figures and commits
 
 The slice figures come from the layout built at 6e51fdb (slice RTL unchanged
-since) and the sign-off run `slice_full` of it. The top's figures come from
+since) and the sign-off run `slice_full2` of it at e9fe132. The top's figures come from
 placement run 7 (RTL of ae21901, flow of 2a9a62f). The testbench figures come
 from `signoff run signoff/lds.toml --only lock,design,bench` at ae21901.

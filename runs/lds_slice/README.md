@@ -2,10 +2,13 @@
 
 The slice at 6 lanes was built from synthesis to GDS and views by the slice flow
 (`make -C flow/lds_slice all`), synthesis to scan stitching on four threads and
-the clock tree onwards on eight. The sign-off run `slice_full` is a whole
-`signoff run signoff/lds_slice.toml` of that layout at commit 6e51fdb. The text
-files beside this one come from `flow/lds_slice/record.py` over the stage logs
-and that run, and the pictures from `make -C flow/lds_slice images`.
+the clock tree onwards on eight. Two whole sign-off runs
+(`signoff run signoff/lds_slice.toml`) were made of that layout: `slice_full` at
+6e51fdb and `slice_full2` at e9fe132 with `--record`, which gave SIGNOFF PASS
+and wrote the slice's figures to `runs/signoff.csv`. The slice RTL did not
+change between them. The text files beside this one come from
+`flow/lds_slice/record.py` over the stage logs and `slice_full2`, and the
+pictures from `make -C flow/lds_slice images`.
 
 | Stage | Time | Setup, slow | Hold, fast | Cells | Area |
 |---|---|---|---|---|---|
@@ -30,8 +33,8 @@ Global routing had no overflow on M2 to M5 (M3 at 43.9%). The outline is
 | LVS, equivalence, structure, crossings | pass |
 | Coverage | pass (lines 100%) |
 | Mutants | pass (overall 100%, control 90%; survivors 97 and 104 in the write buffer's age bit) |
-| Gate simulation | fail (below) |
-| Record | open, since `runs/signoff.csv` has no row for the slice |
+| Gate simulation | fail in `slice_full` (below); 24 of 24 in `slice_full2` |
+| Verdict | `slice_full2`: SIGNOFF PASS, 27 checks passed, figures recorded |
 
 Own checks on the same database: SLVT 18.68% of cells and hold buffers 7.38%
 of cell area (`scripts/cell_mix.tcl`), both chains shift as traced
@@ -52,7 +55,7 @@ it took `rst_n` as low before time 0. It now takes it as high.
 | slice_full | f84e90f | 8 | -22.7 / +2.2 ps | 1.07% | routed, setup and drop missed |
 | second run | 9be10f2 | 8 | +7.3 / +13.6 ps at global route | | detailed route stopped unfinished |
 | third run | 0af7425 | 8 | +9.7 / +11.5 ps at global route | | stopped by the flow's own gate (hold under 12 ps) before detailed routing |
-| this run | 6e51fdb | 6 | +31.6 / +12.4 ps | 0.59% | routed, sign-off fails only gate simulation |
+| this run | 6e51fdb | 6 | +31.6 / +12.4 ps | 0.59% | routed, SIGNOFF PASS (`slice_full2`) |
 
 The 6-lane slice has a quarter fewer lane registers and SRAM write paths, and
 its setup margin at global route (+33.1 ps) survived detailed routing with 1.5 ps
