@@ -12,3 +12,6 @@ pictures.
 | Top placement with repair buffers kept off the slices | e833941 | legal in 900 s; setup -4025 ps (register to register -990.5 ps), hold met, global routing overflows (M6 108%) | [lds/README.md](lds/README.md) |
 | Slice second run: finer SRAM grid, wider margins | 9be10f2 | global route +7.3 / +13.6 ps; detailed route stopped unfinished | [lds_slice/README.md](lds_slice/README.md) |
 | Front-end timing in RTL, estimate before placement | 49f0f8c | worst register-to-register slack -434 -> -120 ps, 52,938 cells (size check pass) | commit message |
+| LANES by placed count, both levels at 8 and 6 lanes | e219876, 248ec9e | 234,100 cells at 8 lanes, 193,200 at 6; LANES set to 6 | [lanes.md](lanes.md) |
+| Slice at 6 lanes to GDS, `make -C flow/lds_slice all`, and its sign-off | 6e51fdb (layout), e9fe132 (sign-off) | setup +31.6 ps, hold +12.4 ps, drop 0.59%; SIGNOFF PASS, figures recorded | [lds_slice/README.md](lds_slice/README.md) |
+| Top placements at 6 lanes, runs 1 to 7 | 248ec9e to 2a9a62f | -1081.4 -> -679.9 ps; front ends packed into their strips; overflow 218,894 | [lds/README.md](lds/README.md) |
