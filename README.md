@@ -80,8 +80,8 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Clock, top, setup at SS | placed WNS no worse than -45 ps | -679.9 ps (TNS -423,487 ps over 1,797 endpoints) | top placement run 7, ae21901 with the flow of 2a9a62f |
 | Hold at FF, top (placed, ideal clocks) | 0 | met (+2.7 ps) | top placement run 7 |
 | Static drop, slice share | 1% per rail | 0.59% (4.14 mV) | `slice_full2` |
-| Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, ae21901 |
-| Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, ae21901 |
+| Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
+| Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, e9fe132 |
 | Placed cells, whole block | nearest 178,000 over the `LANES` choices | about 193,200 at 6 lanes (234,100 at 8) | `runs/lanes.md` |
 | Slice cells (logic, sign-off count) | 40,000 | 11,716 | `slice_full2` |
 | Slice utilization at the floorplan | 53% | 52.8% (flow), 53.7% (floorplan check) | slice floorplan and `make check-floorplan` |
@@ -134,4 +134,4 @@ Open (each miss stands in `signoff/pending`):
 The slice figures come from the layout built at 6e51fdb (slice RTL unchanged
 since) and the sign-off run `slice_full2` of it at e9fe132. The top's figures come from
 placement run 7 (RTL of ae21901, flow of 2a9a62f). The testbench figures come
-from `signoff run signoff/lds.toml --only lock,design,bench` at ae21901.
+from `signoff run signoff/lds.toml --only lock,design,bench` at e9fe132.
