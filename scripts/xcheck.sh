@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Four-state reset check in Icarus: no control output unknown after reset
 #   scripts/xcheck.sh          check the RTL
-#   scripts/xcheck.sh --fault  check a copy whose ready register has no reset, which must fail
+#   scripts/xcheck.sh --fault  check a copy whose return valid register has no reset, which must fail
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,9 +13,11 @@ if [ "${1:-}" = "--fault" ]; then
     mkdir -p "$out"
     cp -r rtl "$out/rtl"
     rtl=$out/rtl
-    # Take the reset off the ready register of the front ends
-    sed -i "s/ready_q <= 1'b0;/ready_q <= ready_q;/" "$rtl/lds_front_end.v"
-    if cmp -s rtl/lds_front_end.v "$rtl/lds_front_end.v"; then
+    # Take the reset off the return valid register of the front ends
+    # A fault on the ready register no longer shows: the front end resets from its own reset register, which
+    # is unknown at the first edge, and the simulator then takes the load branch, which sets ready to 0.
+    sed -i "s/ret_valid <= 1'b0;/ret_valid <= ret_valid;/" "$rtl/lds_merge.v"
+    if cmp -s rtl/lds_merge.v "$rtl/lds_merge.v"; then
         echo "xcheck: the fault could not be planted"
         exit 1
     fi
