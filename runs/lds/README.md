@@ -3,8 +3,9 @@
 The top is floorplanned from the slice's abstract and placed with ideal clocks by
 `make -C flow/lds place`, then routed globally for its congestion by
 `make -C flow/lds congestion` (M2 to M7, adjustment 0.25, clocks left out). The
-runs below were made at 6 lanes on the routed slice's views, with four or eight
-threads as given. The placement pictures are those of run 7 and the congestion map that of run 6.
+runs below were made at 6 lanes on the routed slice's views
+(`make -C flow/lds place SLICE_VIEWS=$PWD/build/lds_slice` after `make slice`),
+with four or eight threads as given. The placement pictures are those of run 7 and the congestion map that of run 6.
 
 ## Runs at 6 lanes
 
