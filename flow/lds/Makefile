@@ -38,12 +38,12 @@ SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/lds_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/lds_slice_fast.lib
 
 export FLOW_DIR PROJECT COMMON BUILD RTL_DIR PLATFORM_DIR THREADS
-# Passes of setup repair after the tree and at global route
-SETUP_PASSES ?= 4
+# Share of the failing endpoints that setup repair works on, at placement, after the tree and at global route
+SETUP_REPAIR_TNS ?= 20
 
 export STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
 export UPPER_ADJUSTMENT
-export SETUP_PASSES
+export SETUP_REPAIR_TNS
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/lds/base
 RTL_FILES    := $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv $(RTL_DIR)/*.vh)

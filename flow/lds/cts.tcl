@@ -54,11 +54,9 @@ report_clock_latency -scenes slow -digits 1
 report_slice_clocks slow
 report_scene_slack "clock tree, before repair"
 
-# Repair setup, a bounded number of passes
-if {$::env(SETUP_PASSES) > 0} {
-    repair_timing -setup -setup_margin 10 -repair_tns 50 -max_passes $::env(SETUP_PASSES)
-    step_time repair_setup
-}
+# Repair setup
+repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS)
+step_time repair_setup
 
 # Repair hold at every corner, shift paths too
 # scan_en is left free, so that the QN to SI paths and the enable itself get hold repair.

@@ -38,9 +38,7 @@ report_scene_slack "global route, before repair"
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    if {$::env(SETUP_PASSES) > 0} {
-        repair_timing -setup -setup_margin 10 -repair_tns 50 -max_passes $::env(SETUP_PASSES)
-    }
+    repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS)
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
     set_case_analysis 0 [get_ports scan_en]

@@ -380,6 +380,17 @@ step_time detailed_placement
 # worst placed path from -766.8 to -679.9 ps in about four minutes.
 improve_placement
 step_time improve_placement
+
+# Repair setup on the placed design
+# The front ends' mode, select and pass nets reach hundreds of pins each, and repair_design builds their
+# trees from the smallest buffer, three levels deep. Sizing the trees and their loads here takes hundreds of
+# picoseconds off the worst paths before the tree is built. scan_en is held at 0, as in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_scene_slack "placed, before setup repair" slow
+repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
+detailed_placement -max_displacement {1000 200}
+step_time repair_timing
 report_strips detailed
 check_legal
 check_macros
