@@ -2568,6 +2568,151 @@ module lds_tb;
                      offset, bank, core_name(half), seen_at, LOCK_POLLS, polls[seen_at].returned - release_beat.returned, worst));
   endtask
 
+  // Earliest cycle in which ready can rise after a mode change, from the
+  // accesses that the listed beats make to one SRAM. A near lane reaches its
+  // bank in cycle 3 and a far lane in cycle 4, the SRAM makes one access per
+  // cycle, and each word that atomics update needs a write-back after their
+  // reads. The mode changes once the last access is over, and ready rises in
+  // the cycle after that at the earliest.
+  function automatic longint drain_bound(lds_beat list [$], int sram);
+    longint     bound;
+    longint     start;
+    int         accesses;
+    lane_mask_t active;
+    bit         updated [int];
+    bit         written [int];
+    bit         touched [int];
+    bound = -1;
+    foreach (list[first]) begin
+      start = -1;
+      accesses = 0;
+      updated.delete();
+      written.delete();
+      foreach (list[k]) begin
+        if (list[k].accepted < list[first].accepted)
+          continue;
+        active = lds_ref::active_lanes(list[k].op, list[k].mask);
+        touched.delete();
+        for (int i = 0; i < LANES; i++) begin
+          int index;
+          longint arrival;
+          if (!active[i])
+            continue;
+          index = lds_ref::word_index(list[k].core, list[k].addr[i], list[k].paired);
+          if (lds_ref::sram_of(index) != sram)
+            continue;
+          arrival = list[k].accepted + 3 + lds_ref::lane_far(list[k].core, list[k].addr[i], list[k].paired);
+          if (start < 0 || arrival < start)
+            start = arrival;
+          if (is_atomic(list[k].op)) begin
+            accesses++;
+            updated[index] = 1'b1;
+          end else if (!touched.exists(index)) begin
+            accesses++;
+            touched[index] = 1'b1;
+            if (list[k].op == OP_WRITE)
+              written[index] = 1'b1;
+          end
+        end
+      end
+
+      // a later write can drop a write-back, so count only words never written
+      foreach (updated[index])
+        if (!written.exists(index))
+          accesses++;
+      if (start >= 0 && start + accesses + 1 > bound)
+        bound = start + accesses + 1;
+    end
+    return bound;
+  endfunction
+
+  // Mode change with write-backs still owed. In paired mode the cores take
+  // turns on SRAM s0 of bank 3 of slice 2 in half A, core A near and core B
+  // far, so that lane k reaches the SRAM in cycle k + 3 and four results wait
+  // for write-back behind the last lane. The write of MODE is raised at a
+  // different offset in each trial, so that the ready-low window opens between
+  // the last acceptance and the last return at least once.
+  task automatic drain_phase();
+    localparam int TRIALS = 6;
+    localparam int BEATS = 7;
+    bit [3:0] ops [BEATS] = '{OP_ADD, OP_XOR, OP_READ, OP_READ, OP_READ, OP_SWAP, OP_MAX};
+    lds_beat  beats [$];
+    lds_beat  b;
+    longint   start;
+    longint   fall;
+    longint   rise;
+    longint   bound;
+    longint   last_return;
+    int       sram;
+    int       timed;
+
+    sram = lds_ref::sram_of(lds_ref::word_index(0, traffic::byte_addr(11), 1'b1));
+    note($sformatf("mode change with write-backs owed on SRAM %0d", sram));
+    timed = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      set_mode(1'b1);
+
+      // known words first
+      for (int k = 0; k < BEATS; k++) begin
+        b = traffic::stride_beat(k % 2, OP_WRITE, 0, lane_mask_t'(1));
+        b.addr[0] = traffic::byte_addr(traffic::own_word(k % 2, 11 + 64 * (BEATS * trial + k)));
+        offer(b);
+      end
+      wait_idle();
+
+      // one lane a beat, each core every second cycle
+      beats.delete();
+      start = cycle + 4;
+      for (int k = 0; k < BEATS; k++) begin
+        b = traffic::stride_beat(k % 2, ops[k], 0, lane_mask_t'(1));
+        b.addr[0] = traffic::byte_addr(traffic::own_word(k % 2, 11 + 64 * (BEATS * trial + k)));
+        b.not_before = start + 2 * (k / 2);
+        beats.push_back(b);
+        offer(b);
+      end
+
+      // write MODE, and watch ready fall and rise again
+      fall = -1;
+      rise = -1;
+      fork
+        begin
+          while (cycle < start + trial)
+            @(clk_tick);
+          set_mode(1'b0);
+        end
+        begin
+          while (rise < 0) begin
+            @(clk_tick);
+            if (fall < 0 && s_ready == 2'b00)
+              fall = cycle - 1;
+            else if (fall >= 0 && s_ready != 2'b00)
+              rise = cycle - 1;
+          end
+        end
+      join
+      wait_idle();
+
+      // only beats of the old mode owe write-backs before the change
+      for (int k = beats.size() - 1; k >= 0; k--)
+        if (beats[k].accepted < 0 || beats[k].accepted >= fall)
+          beats.delete(k);
+      bound = drain_bound(beats, sram);
+      last_return = -1;
+      foreach (beats[k])
+        if (beats[k].returned > last_return)
+          last_return = beats[k].returned;
+      if (beats.size() == BEATS && fall <= last_return)
+        timed++;
+      note($sformatf("  trial %0d: %0d beats from cycle %0d, last return in cycle %0d, ready low from cycle %0d, high again in cycle %0d, not before %0d",
+                     trial, beats.size(), start, last_return, fall, rise, bound));
+      if (rise < bound)
+        error($sformatf("ready rose in cycle %0d, before the write-backs owed on SRAM %0d can be done (cycle %0d)",
+                        rise, sram, bound));
+    end
+    if (timed == 0)
+      error("bench: no trial opened the ready-low window between the last acceptance and the last return");
+  endtask
+
   task automatic test_mode_change();
     lds_beat first [2];
     lds_beat last [2];
@@ -2603,6 +2748,7 @@ module lds_tb;
     read_windows(0, region);
     set_mode(1'b0);
     read_windows(0, region);
+    drain_phase();
   endtask
 
   // Pulse rst_n for the minimum length with traffic queued, drop what the
