@@ -390,6 +390,7 @@ estimate_parasitics -placement
 report_scene_slack "placed, before setup repair" slow
 repair_timing -setup -setup_margin 0 -repair_tns $::env(SETUP_REPAIR_TNS)
 detailed_placement -max_displacement {1000 200}
+global_connect
 step_time repair_timing
 report_strips detailed
 check_legal
