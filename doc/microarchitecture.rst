@@ -342,15 +342,39 @@ ahead:
    * - lane slots, near and far
      - for each slot, the issued lanes of the pass that the merge takes next
      - the pass record, one stage before the merge reads it
-   * - head select
-     - the head slot, one-hot
+   * - head lanes, near and far
+     - the issued lanes of the head beat in the pass that the merge takes
+       next, and whether that pass clears the head's young bit
+     - the pass record, compared with the head and the slot after it, chosen
+       by the release
+   * - head state
+     - the head beat's valid, young and done bits
+     - the slots' next state at the head and the slot after it, chosen by the
+       release
+   * - head select, two copies
+     - the head slot, one-hot, one copy for the head's state and one for its
+       data words
      - itself, rotated at each release
+   * - occupancy
+     - the number of slots in use, as a thermometer code
+     - itself, shifted by one for a release or an acceptance alone
 
 The merge forms the flag of each slot with a refused lane from the lane slots
 and the refusal bits in the last gates, and the pick compares every pair of
-candidate slots at once, counting from the head. The occupancy count and the
-next value of ready are formed for each case of release and acceptance, and
-chosen by the two late in the cycle.
+candidate slots at once, counting from the head. The switch to a beat older
+than the old beat does not wait for the pick. The oldest candidate is older
+than the old beat exactly when any candidate is, so the switch is formed from
+the waiting slots and, for each lane, from the lane slots older than the old
+beat, with the refusal bits in the last gate. Closing every bank on a switch is
+a register of its own beside the held banks.
+
+The release reads only the head state, the head lanes and the refusal bits. The
+merge input register holds the refusal bits twice. The inverted copy drives the
+release, the refused slots and banks and the switch, and the true copy drives
+the beat buffer's slot updates and the choice of the release words, so that the
+late decisions do not carry the wide fanouts. The occupancy and the next value
+of ready are formed for each case of release and acceptance, and chosen by the
+two late in the cycle.
 
 Return merge
 ~~~~~~~~~~~~
@@ -368,7 +392,8 @@ bank (5 bits), row (9 bits), data word (32 bits) and the returns, pending and
 done bits, and for each pair of lanes a same-bank and a same-word bit, 330
 bits in all at 6 lanes. The fields are written when the beat is
 allocated, and a lane's data word again when its return is merged. Each of the
-three read ports has a one-hot select:
+three read ports has a one-hot select, and the head port's data words have a
+copy of their own:
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +409,7 @@ three read ports has a one-hot select:
      - data words, for reissue
    * - head
      - the head beat
-     - valid, young, done and returns bits, data words, for release
+     - returns bits and data words, for release
 
 Register polarity
 ~~~~~~~~~~~~~~~~~
@@ -410,6 +435,9 @@ are:
    * - merge input registers
      - true
      - beat buffer and return select take them inverted
+   * - second copy of the refusal bits
+     - inverted
+     - the release and the refused slots take the flop outputs
    * - pass register (lane bus and hits)
      - inverted
      - its flops drive the lane bus

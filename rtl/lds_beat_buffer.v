@@ -36,7 +36,7 @@ module lds_beat_buffer #(
     input  wire [SLOTS-1:0]         young_clear,
     input  wire                     release_head,
 
-    // read ports, one-hot selects
+    // read ports, one-hot selects, and the head's state
     input  wire [SLOTS-1:0]         pick_sel,
     output reg  [3:0]               pick_op,
     output reg  [5*LANES-1:0]       pick_bank,
@@ -46,18 +46,22 @@ module lds_beat_buffer #(
     input  wire [SLOTS-1:0]         old_sel,
     output reg  [32*LANES-1:0]      old_data_n,
     input  wire [SLOTS-1:0]         head_sel,
+    input  wire [3:0]               head_slot,
+    input  wire [3:0]               head_after_slot,
     output reg                      head_valid,
     output reg                      head_young,
     output reg  [LANES-1:0]         head_done,
     output reg  [LANES-1:0]         head_returns,
+    input  wire [SLOTS-1:0]         head_data_sel,
     output reg  [32*LANES-1:0]      head_data_n,
 
     // pending lanes of every slot
     output wire [SLOTS*LANES-1:0]   pending
 );
 
-    // The kit's flops have only an inverting output. Every bit is therefore
-    // stored inverted, and the read ports take the flop outputs as they are.
+    // The kit's flops have only an inverting output. Every slot bit is
+    // therefore stored inverted, and the read ports take the flop outputs as
+    // they are.
 
     // Slot state, held inverted
     reg  [SLOTS-1:0]          valid_n;
@@ -68,6 +72,15 @@ module lds_beat_buffer #(
 
     assign pending = ~pending_n;
 
+    // Slot of the new beat
+    reg [SLOTS-1:0] alloc_sel;
+
+    always @* begin : alloc_slots
+        integer s;
+        for (s = 0; s < SLOTS; s = s + 1)
+            alloc_sel[s] = alloc & (alloc_slot == s[3:0]);
+    end
+
     always @(posedge clk) begin : state
         integer s;
         if (!rst_n) begin
@@ -77,7 +90,7 @@ module lds_beat_buffer #(
             done_n <= {SLOTS*LANES{1'b1}};
         end else begin
             for (s = 0; s < SLOTS; s = s + 1) begin
-                if (alloc && alloc_slot == s[3:0]) begin
+                if (alloc_sel[s]) begin
                     valid_n[s] <= 1'b0;
                     young_n[s] <= 1'b0;
                     pending_n[LANES*s +: LANES] <= ~alloc_pending;
@@ -92,6 +105,60 @@ module lds_beat_buffer #(
                                                      | ret_refused[LANES*s +: LANES]);
                 end
             end
+        end
+    end
+
+    // Head state, registered for the release
+    // The release waits for the head's valid, young and done bits, so they are
+    // formed a cycle ahead from each slot's next state, at the head and at the
+    // slot after it, and the release chooses. The release itself clears only
+    // the head's valid bit, which the slot after the head never needs. The
+    // new beat enters last, because its done bits come late from the decode.
+    // Its slot is compared with the head's index rather than read through the
+    // slot decode, whose outputs load every field of a slot.
+    wire [SLOTS-1:0] head_after_sel = {head_sel[SLOTS-2:0], head_sel[SLOTS-1]};
+    wire            alloc_at_head = alloc & (alloc_slot == head_slot);
+    wire            alloc_after_head = alloc & (alloc_slot == head_after_slot);
+    reg             valid_at_head;
+    reg             valid_after_head;
+    reg             young_at_head;
+    reg             young_after_head;
+    reg [LANES-1:0] done_at_head;
+    reg [LANES-1:0] done_after_head;
+
+    always @* begin : head_next_state
+        integer s;
+        valid_at_head = 1'b0;
+        valid_after_head = 1'b0;
+        young_at_head = 1'b0;
+        young_after_head = 1'b0;
+        done_at_head = {LANES{1'b0}};
+        done_after_head = {LANES{1'b0}};
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            valid_at_head = valid_at_head | (~valid_n[s] & head_sel[s]);
+            valid_after_head = valid_after_head | (~valid_n[s] & head_after_sel[s]);
+            young_at_head = young_at_head | (~young_n[s] & ~young_clear[s] & head_sel[s]);
+            young_after_head = young_after_head | (~young_n[s] & ~young_clear[s] & head_after_sel[s]);
+            done_at_head = done_at_head
+                         | ((~done_n[LANES*s +: LANES] | served[LANES*s +: LANES]) & {LANES{head_sel[s]}});
+            done_after_head = done_after_head
+                            | ((~done_n[LANES*s +: LANES] | served[LANES*s +: LANES]) & {LANES{head_after_sel[s]}});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+            head_young <= 1'b0;
+            head_done <= {LANES{1'b0}};
+        end else if (release_head) begin
+            head_valid <= alloc_after_head | valid_after_head;
+            head_young <= alloc_after_head | young_after_head;
+            head_done <= alloc_after_head ? alloc_done : done_after_head;
+        end else begin
+            head_valid <= alloc_at_head | valid_at_head;
+            head_young <= alloc_at_head | young_at_head;
+            head_done <= alloc_at_head ? alloc_done : done_at_head;
         end
     end
 
@@ -174,7 +241,8 @@ module lds_beat_buffer #(
 
     // Read ports, each an AND-OR of the true values under a one-hot select.
     // The words leave inverted, as the lane bus and the return register take
-    // them, so the old and head ports end in an inversion.
+    // them, so the old and head ports end in an inversion. The head's words
+    // have a select of their own, a copy of the head select.
     reg [32*LANES-1:0] old_data;
     reg [32*LANES-1:0] head_data;
 
@@ -186,9 +254,6 @@ module lds_beat_buffer #(
         pick_same_bank = {PAIRS{1'b0}};
         pick_same_word = {PAIRS{1'b0}};
         old_data = {32*LANES{1'b0}};
-        head_valid = 1'b0;
-        head_young = 1'b0;
-        head_done = {LANES{1'b0}};
         head_returns = {LANES{1'b0}};
         head_data = {32*LANES{1'b0}};
         for (s = 0; s < SLOTS; s = s + 1) begin
@@ -198,11 +263,8 @@ module lds_beat_buffer #(
             pick_same_bank = pick_same_bank | (~same_bank_n[PAIRS*s +: PAIRS] & {PAIRS{pick_sel[s]}});
             pick_same_word = pick_same_word | (~same_word_n[PAIRS*s +: PAIRS] & {PAIRS{pick_sel[s]}});
             old_data = old_data | (~data_n[32*LANES*s +: 32*LANES] & {32*LANES{old_sel[s]}});
-            head_valid = head_valid | (~valid_n[s] & head_sel[s]);
-            head_young = head_young | (~young_n[s] & head_sel[s]);
-            head_done = head_done | (~done_n[LANES*s +: LANES] & {LANES{head_sel[s]}});
             head_returns = head_returns | (~returns_n[LANES*s +: LANES] & {LANES{head_sel[s]}});
-            head_data = head_data | (~data_n[32*LANES*s +: 32*LANES] & {32*LANES{head_sel[s]}});
+            head_data = head_data | (~data_n[32*LANES*s +: 32*LANES] & {32*LANES{head_data_sel[s]}});
         end
         old_data_n = ~old_data;
         head_data_n = ~head_data;

@@ -45,14 +45,14 @@ module lds_front_end #(
 
     // Occupancy and ready
 
-    localparam [3:0] FULL = SLOTS;
     localparam [3:0] LAST_SLOT = SLOTS - 1;
 
     reg             ready_q;
-    reg [3:0]       count;
+    reg [SLOTS-1:0] taken;
     reg [3:0]       tail;
     reg [3:0]       head;
     reg [SLOTS-1:0] head_sel;
+    reg [SLOTS-1:0] head_data_sel;
     wire            release_head;
 
     // Register the reset for the front end's own flops
@@ -77,39 +77,44 @@ module lds_front_end #(
 
     wire accept = req_valid & req_ready;
 
-    // Form the count and the room for each case ahead, because the release
-    // and the acceptance both arrive late in the cycle
-    wire [3:0] count_up = count + 4'd1;
-    wire [3:0] count_down = count - 4'd1;
-    wire       room_up = (count_up < FULL);
-    wire       room_same = (count < FULL);
-    wire       room_down = (count_down < FULL);
-    wire [3:0] count_release = accept ? count : count_down;
-    wire [3:0] count_hold = accept ? count_up : count;
-    wire       room_release = accept ? room_same : room_down;
-    wire       room_hold = accept ? room_up : room_same;
+    // Form the occupancy and the room for each case ahead, because the release
+    // and the acceptance both arrive late in the cycle. The occupancy is a
+    // thermometer code (taken[k] is set while more than k slots hold beats), so
+    // that each case is a shift and the room is one bit.
+    wire [SLOTS-1:0] taken_up = {taken[SLOTS-2:0], 1'b1};
+    wire [SLOTS-1:0] taken_down = {1'b0, taken[SLOTS-1:1]};
+    wire [SLOTS-1:0] taken_release = accept ? taken : taken_down;
+    wire [SLOTS-1:0] taken_hold = accept ? taken_up : taken;
+    wire             room_release = accept ? ~taken[SLOTS-1] : taken[0];
+    wire             room_hold = accept ? ~taken[SLOTS-2] : ~taken[SLOTS-1];
 
-    // The head is kept both as an index and as a one-hot select of the slots
+    wire [3:0] head_next = (head == LAST_SLOT) ? 4'd0 : head + 4'd1;
+
+    // The head is kept as an index and as two one-hot selects of the slots
+    // The data read port takes a select of its own, so that the release, which waits for the head's
+    // state, does not pass through the data port's fanout. Each copy rotates itself, so synthesis keeps both.
     always @(posedge clk) begin
         if (!rst_q) begin
             ready_q <= 1'b0;
-            count <= 4'd0;
+            taken <= {SLOTS{1'b0}};
             tail <= 4'd0;
             head <= 4'd0;
             head_sel <= {{SLOTS-1{1'b0}}, 1'b1};
+            head_data_sel <= {{SLOTS-1{1'b0}}, 1'b1};
         end else begin
             ready_q <= admit_next & (release_head ? room_release : room_hold);
-            count <= release_head ? count_release : count_hold;
+            taken <= release_head ? taken_release : taken_hold;
             if (accept)
                 tail <= (tail == LAST_SLOT) ? 4'd0 : tail + 4'd1;
             if (release_head) begin
-                head <= (head == LAST_SLOT) ? 4'd0 : head + 4'd1;
+                head <= head_next;
                 head_sel <= {head_sel[SLOTS-2:0], head_sel[SLOTS-1]};
+                head_data_sel <= {head_data_sel[SLOTS-2:0], head_data_sel[SLOTS-1]};
             end
         end
     end
 
-    assign idle = (count == 4'd0);
+    assign idle = ~taken[0];
 
     // Lane pairs and operation of the arriving beat, compared ahead of the
     // input register to shorten the decode. The mode cannot change between a
@@ -228,6 +233,7 @@ module lds_front_end #(
     reg [31:0]  sent_n;
     reg [31:0]  flight_n;
     reg [31:0]  held;
+    reg         held_all;
     reg [31:0]  left_banks;
     reg [31:0]  stall_n;
     reg [31:0]  atomic_even_n;
@@ -331,7 +337,7 @@ module lds_front_end #(
         .new_group(new_group),
         .closed_even(closed_even),
         .closed_odd(closed_odd),
-        .held(held | left_banks),
+        .held(held | left_banks | {32{held_all}}),
         .in_flight(in_flight),
         .old_hit(old_hit),
         .old_head(old_head),
@@ -350,6 +356,10 @@ module lds_front_end #(
 
     wire [SLOTS*LANES-1:0] ret_refused;
     wire [SLOTS-1:0]       refused_slots;
+    wire [LANES-1:0]       near_refusals;
+    wire [LANES-1:0]       far_refusals;
+    reg  [SLOTS*LANES-1:0] near_lane_slot;
+    reg  [SLOTS*LANES-1:0] far_lane_slot;
     wire [SLOTS*LANES-1:0] ret_near_load;
     wire [SLOTS*LANES-1:0] ret_far_load;
     wire [SLOTS-1:0]       young_clear;
@@ -408,7 +418,39 @@ module lds_front_end #(
     wire       old_wraps = (old_slot < head);
     wire [SLOTS-1:0] older_than_old = old_wraps ? (at_or_after_head | before_old)
                                                 : (at_or_after_head & before_old);
-    wire       pick_older = old_valid & |(pick & older_than_old);
+
+    // Switch to an older beat
+    // The oldest candidate is older than the old beat exactly when any candidate is, so the switch does not
+    // wait for the pick. The returning lanes of older slots are gathered from registers, and the refusal bits
+    // enter last.
+    reg [LANES-1:0] near_lanes_older;
+    reg [LANES-1:0] far_lanes_older;
+
+    always @* begin : lanes_older
+        integer s;
+        integer i;
+        for (i = 0; i < LANES; i = i + 1) begin
+            near_lanes_older[i] = 1'b0;
+            far_lanes_older[i] = 1'b0;
+            for (s = 0; s < SLOTS; s = s + 1) begin
+                near_lanes_older[i] = near_lanes_older[i] | (near_lane_slot[LANES*s + i] & older_than_old[s]);
+                far_lanes_older[i] = far_lanes_older[i] | (far_lane_slot[LANES*s + i] & older_than_old[s]);
+            end
+        end
+    end
+
+    reg [SLOTS-1:0] has_pending;
+
+    always @* begin : pending_slots
+        integer s;
+        for (s = 0; s < SLOTS; s = s + 1)
+            has_pending[s] = |slot_pending[LANES*s +: LANES];
+    end
+
+    // The old beat's own slot is never older than itself, so it needs no mask here
+    wire waiting_older = |(has_pending & older_than_old);
+    wire refused_older = |(near_refusals & near_lanes_older) | |(far_refusals & far_lanes_older);
+    wire pick_older = old_valid & (waiting_older | refused_older);
 
     reg [LANES-1:0] old_returned;
     reg [LANES-1:0] pick_pending;
@@ -481,7 +523,8 @@ module lds_front_end #(
     // Hold new lanes off banks that a beat other than the oldest still waits for.
     // The set only grows while such beats exist, and a switch of the oldest beat
     // closes every bank until they are gone. The banks that the new beat leaves
-    // behind are registered and count at once.
+    // behind are registered and count at once. Closing every bank is a register
+    // of its own, so that the switch reaches one flop rather than 32.
     reg others_pending;
 
     always @(posedge clk) begin
@@ -499,13 +542,15 @@ module lds_front_end #(
     end
 
     always @(posedge clk) begin
-        if (!rst_q)
+        if (!rst_q) begin
             held <= 32'd0;
-        else
+            held_all <= 1'b0;
+        end else begin
             held <= refused_banks
                   | left_banks
-                  | {32{pick_older}}
                   | (held & {32{others_pending}});
+            held_all <= pick_older | (held_all & others_pending);
+        end
     end
 
     // Beat buffer
@@ -552,10 +597,13 @@ module lds_front_end #(
         .old_sel(old_sel),
         .old_data_n(old_data_n),
         .head_sel(head_sel),
+        .head_slot(head),
+        .head_after_slot(head_next),
         .head_valid(head_valid),
         .head_young(head_young),
         .head_done(head_done),
         .head_returns(head_returns),
+        .head_data_sel(head_data_sel),
         .head_data_n(head_data_n),
         .pending(slot_pending)
     );
@@ -765,9 +813,6 @@ module lds_front_end #(
 
     // Issued lanes of each slot for the merge, registered from the stage
     // before the one that it reads. Stages 3 and 5 hold the record inverted.
-    reg [SLOTS*LANES-1:0] near_lane_slot;
-    reg [SLOTS*LANES-1:0] far_lane_slot;
-
     always @(posedge clk) begin : lane_slots
         integer s;
         integer i;
@@ -784,6 +829,47 @@ module lds_front_end #(
                                                 & (~rec_from_old[5*LANES + i] ? (~rec_old_slot[20 +: 4] == s[3:0])
                                                                               : (~rec_new_slot[20 +: 4] == s[3:0]));
                 end
+        end
+    end
+
+    // Head lanes and young clear
+    // These say which lanes of the returns that the merge takes next belong to
+    // the head beat, and whether the merge clears the head's young bit. The
+    // head may advance in this cycle, so each slot is compared with both heads
+    // ahead and the release chooses.
+    reg [LANES-1:0] near_head_lanes;
+    reg [LANES-1:0] far_head_lanes;
+    reg             head_young_clear;
+    reg [LANES-1:0] near_at_head;
+    reg [LANES-1:0] near_at_next;
+    reg [LANES-1:0] far_at_head;
+    reg [LANES-1:0] far_at_next;
+    wire            new_at_head = rec_new_valid[3] & (~rec_new_slot[12 +: 4] == head);
+    wire            new_at_next = rec_new_valid[3] & (~rec_new_slot[12 +: 4] == head_next);
+
+    always @* begin : head_lane_compares
+        integer i;
+        reg [3:0] near_slot;
+        reg [3:0] far_slot;
+        for (i = 0; i < LANES; i = i + 1) begin
+            near_slot = ~rec_from_old[3*LANES + i] ? ~rec_old_slot[12 +: 4] : ~rec_new_slot[12 +: 4];
+            far_slot = ~rec_from_old[5*LANES + i] ? ~rec_old_slot[20 +: 4] : ~rec_new_slot[20 +: 4];
+            near_at_head[i] = rec_near[3][i] & (near_slot == head);
+            near_at_next[i] = rec_near[3][i] & (near_slot == head_next);
+            far_at_head[i] = rec_far[5][i] & (far_slot == head);
+            far_at_next[i] = rec_far[5][i] & (far_slot == head_next);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_q) begin
+            near_head_lanes <= {LANES{1'b0}};
+            far_head_lanes <= {LANES{1'b0}};
+            head_young_clear <= 1'b0;
+        end else begin
+            near_head_lanes <= release_head ? near_at_next : near_at_head;
+            far_head_lanes <= release_head ? far_at_next : far_at_head;
+            head_young_clear <= release_head ? new_at_next : new_at_head;
         end
     end
 
@@ -813,14 +899,18 @@ module lds_front_end #(
         .far_issued(rec_far[6]),
         .far_lane_slot(far_lane_slot),
         .far_bank(~rec_bank[24*LANES +: 4*LANES]),
-        .head_sel(head_sel),
         .head_valid(head_valid),
         .head_young(head_young),
+        .head_young_clear(head_young_clear),
         .head_done(head_done),
         .head_returns(head_returns),
         .head_data_n(head_data_n),
+        .near_head_lanes(near_head_lanes),
+        .far_head_lanes(far_head_lanes),
         .ret_refused(ret_refused),
         .refused_slots(refused_slots),
+        .near_refusals(near_refusals),
+        .far_refusals(far_refusals),
         .ret_near_load(ret_near_load),
         .ret_far_load(ret_far_load),
         .refused_banks(refused_banks),

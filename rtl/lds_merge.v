@@ -29,16 +29,22 @@ module lds_merge #(
     input  wire [4*LANES-1:0]       far_bank,
 
     // head beat
-    input  wire [SLOTS-1:0]         head_sel,
     input  wire                     head_valid,
     input  wire                     head_young,
+    input  wire                     head_young_clear,
     input  wire [LANES-1:0]         head_done,
     input  wire [LANES-1:0]         head_returns,
     input  wire [32*LANES-1:0]      head_data_n,
 
+    // lanes of the head beat among the returns arriving now
+    input  wire [LANES-1:0]         near_head_lanes,
+    input  wire [LANES-1:0]         far_head_lanes,
+
     // updates of the beat buffer
     output reg  [SLOTS*LANES-1:0]   ret_refused,
     output reg  [SLOTS-1:0]         refused_slots,
+    output wire [LANES-1:0]         near_refusals,
+    output wire [LANES-1:0]         far_refusals,
     output reg  [SLOTS*LANES-1:0]   ret_near_load,
     output reg  [SLOTS*LANES-1:0]   ret_far_load,
     output reg  [31:0]              refused_banks,
@@ -56,10 +62,16 @@ module lds_merge #(
     wire [3:0] near_new_slot = ~near_new_slot_n;
 
     // Merge input registers
+    // The refusal bits are held twice. The true copy updates the beat buffer's
+    // slots, and the inverted copy drives the release, the refused slots and
+    // banks and the old beat's switch, so that neither carries the other's fanout.
+    // The copies load opposite values, so synthesis keeps both.
     reg [32*LANES-1:0] near_data_q;
     reg [LANES-1:0]    near_refused_q;
+    reg [LANES-1:0]    near_refused_n_q;
     reg [32*LANES-1:0] far_data_q;
     reg [LANES-1:0]    far_refused_q;
+    reg [LANES-1:0]    far_refused_n_q;
     wire near_gclk;
     wire far_gclk;
 
@@ -82,20 +94,25 @@ module lds_merge #(
     always @(posedge near_gclk) begin
         near_data_q <= near_ret_data;
         near_refused_q <= near_ret_refused;
+        near_refused_n_q <= ~near_ret_refused;
     end
 
     always @(posedge far_gclk) begin
         far_data_q <= far_ret_data;
         far_refused_q <= far_ret_refused;
+        far_refused_n_q <= ~far_ret_refused;
     end
 
     // The beat buffer takes the words inverted, as the flops drive them
     assign near_data_n = ~near_data_q;
     assign far_data_n = ~far_data_q;
 
+    assign near_refusals = ~near_refused_n_q;
+    assign far_refusals = ~far_refused_n_q;
+
     // Sort the returned lanes into served and refused
-    wire [LANES-1:0] near_refused = near_issued & near_refused_q;
-    wire [LANES-1:0] far_refused = far_issued & far_refused_q;
+    wire [LANES-1:0] near_refused = near_issued & near_refusals;
+    wire [LANES-1:0] far_refused = far_issued & far_refusals;
 
     // The refusal bits meet the issued lanes of each slot, registered from
     // the record a stage early, in the last gate, because the next pass pick
@@ -110,7 +127,9 @@ module lds_merge #(
                 ret_far_load[LANES*s + i] = ~far_refused_q[i] & far_lane_slot[LANES*s + i];
                 ret_refused[LANES*s + i] = (near_refused_q[i] & near_lane_slot[LANES*s + i])
                                          | (far_refused_q[i] & far_lane_slot[LANES*s + i]);
-                refused_slots[s] = refused_slots[s] | ret_refused[LANES*s + i];
+                refused_slots[s] = refused_slots[s]
+                                 | (near_refusals[i] & near_lane_slot[LANES*s + i])
+                                 | (far_refusals[i] & far_lane_slot[LANES*s + i]);
             end
             young_clear[s] = near_new_valid & (near_new_slot == s[3:0]);
         end
@@ -129,30 +148,21 @@ module lds_merge #(
     end
 
     // Complete the head beat with the words arriving now
-    reg [LANES-1:0] near_to_head;
-    reg [LANES-1:0] far_to_head;
-
-    always @* begin : to_head
-        integer i;
-        integer s;
-        for (i = 0; i < LANES; i = i + 1) begin
-            near_to_head[i] = 1'b0;
-            far_to_head[i] = 1'b0;
-            for (s = 0; s < SLOTS; s = s + 1) begin
-                near_to_head[i] = near_to_head[i] | (ret_near_load[LANES*s + i] & head_sel[s]);
-                far_to_head[i] = far_to_head[i] | (ret_far_load[LANES*s + i] & head_sel[s]);
-            end
-        end
-    end
+    wire [LANES-1:0] near_to_head = near_head_lanes & near_refused_n_q;
+    wire [LANES-1:0] far_to_head = far_head_lanes & far_refused_n_q;
 
     wire head_complete = &(head_done | near_to_head | far_to_head);
-    wire young_now = head_young & ~|(young_clear & head_sel);
+    wire young_now = head_young & ~head_young_clear;
 
     assign release_head = head_valid & head_complete & ~young_now;
 
     // Pick each lane's word: arriving now, else stored, and 0 where the lane
     // returns nothing. A lane is in one pass only, so near and far never meet.
-    reg [32*LANES-1:0] release_data;
+    // The words are chosen with the true copy of the refusal bits, so that the
+    // release does not carry the word selects' fanout.
+    wire [LANES-1:0] near_word_to_head = near_head_lanes & ~near_refused_q;
+    wire [LANES-1:0] far_word_to_head = far_head_lanes & ~far_refused_q;
+    reg  [32*LANES-1:0] release_data;
 
     always @* begin : release_words
         integer i;
@@ -160,9 +170,9 @@ module lds_merge #(
         reg take_far;
         reg take_stored;
         for (i = 0; i < LANES; i = i + 1) begin
-            take_near = head_returns[i] & near_to_head[i];
-            take_far = head_returns[i] & far_to_head[i];
-            take_stored = head_returns[i] & ~near_to_head[i] & ~far_to_head[i];
+            take_near = head_returns[i] & near_word_to_head[i];
+            take_far = head_returns[i] & far_word_to_head[i];
+            take_stored = head_returns[i] & ~near_word_to_head[i] & ~far_word_to_head[i];
             release_data[32*i +: 32] = (near_data_q[32*i +: 32] & {32{take_near}})
                                      | (far_data_q[32*i +: 32] & {32{take_far}})
                                      | (~head_data_n[32*i +: 32] & {32{take_stored}});
