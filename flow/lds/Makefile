@@ -38,7 +38,8 @@ SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/lds_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/lds_slice_fast.lib
 
 export FLOW_DIR PROJECT COMMON BUILD RTL_DIR PLATFORM_DIR THREADS
-# Share of the failing endpoints that setup repair works on, at placement, after the tree and at global route
+# Share of the failing endpoints that setup repair works on, at placement, after the tree and at global route.
+# At 0 the stages after placement leave setup repair out, and placement repairs the worst path only.
 SETUP_REPAIR_TNS ?= 20
 
 export STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
@@ -57,7 +58,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD = taskset -c $(CPUS) /usr/bin/time -f 'time: $(notdir $@) %e s, %M kB' openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth views floorplan pdn place scan cts grt route final gds congestion images clean
+.PHONY: all synth views floorplan pdn place scan cts grt route eco final gds congestion images clean
 all: gds images
 
 synth: $(BUILD)/1_synth.v
@@ -69,6 +70,7 @@ scan: $(BUILD)/4_1_scan.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_3_fill.odb
+eco: $(BUILD)/6_4_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -116,14 +118,18 @@ $(BUILD)/5_cts.odb: $(BUILD)/4_1_scan.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/setup.
 $(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/grt.tcl 2>&1 | tee $(BUILD)/logs/6_1_grt.log
 
-$(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/setup.tcl
+$(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/setup.tcl $(COMMON)/route.tcl
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/logs/6_2_route.log
 
 $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/setup.tcl
 	$(OPENROAD) $(FLOW_DIR)/fill.tcl 2>&1 | tee $(BUILD)/logs/6_3_fill.log
 
+# Transition and hold repair on the routed design's own parasitics
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
+	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/logs/6_4_eco.log
+
 # The final database, DEF, netlist and SPEF, then shift timing on them
-$(BUILD)/final.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
+$(BUILD)/final.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
                     $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log || { rm -f $@; exit 1; }
 	$(OPENROAD) $(FLOW_DIR)/final_shift.tcl 2>&1 | tee $(BUILD)/logs/7_final_shift.log || { rm -f $@; exit 1; }

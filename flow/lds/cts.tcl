@@ -53,10 +53,15 @@ report_clock_skew -setup -scenes slow -digits 1
 report_clock_latency -scenes slow -digits 1
 report_slice_clocks slow
 report_scene_slack "clock tree, before repair"
+write_db $build/5_cts_tree.odb
 
 # Repair setup
-repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS)
-step_time repair_setup
+# On placement P3 a first run with every move reached no second iteration in 37 minutes, at a clock gate's
+# enable, though a rerun from the saved tree with 2 threads did not stall. Buffering is left out here.
+if {$::env(SETUP_REPAIR_TNS) > 0} {
+    repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering -verbose
+    step_time repair_setup
+}
 
 # Repair hold at every corner, shift paths too
 # scan_en is left free, so that the QN to SI paths and the enable itself get hold repair.

@@ -34,11 +34,14 @@ estimate_parasitics -global_routing
 report_scene_slack "global route, before repair"
 
 # Repair on the routed parasitics
-# scan_en is left free during hold repair, as after the tree, so that shift paths keep their margin.
+# scan_en is left free during hold repair, as after the tree, so that shift paths keep their margin. Setup
+# repair leaves out buffering, as after the tree.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS)
+    if {$::env(SETUP_REPAIR_TNS) > 0} {
+        repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering
+    }
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
     set_case_analysis 0 [get_ports scan_en]

@@ -33,7 +33,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 openroad = taskset -c $(CPUS) /usr/bin/time -f 'time: $(1) %e s, %M kB' \
     openroad -threads $(THREADS) -no_init -exit $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 
-.PHONY: all synth floorplan pdn place scan cts grt route final gds views abstract images record clean
+.PHONY: all synth floorplan pdn place scan cts grt route eco final gds views abstract images record clean
 all: views gds
 
 synth: $(BUILD)/1_synth.v
@@ -44,6 +44,7 @@ scan: $(BUILD)/4_1_scan.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_3_fill.odb
+eco: $(BUILD)/6_4_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/lds_slice.lef
@@ -88,8 +89,12 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(COMMON_TCL)
 $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(COMMON_TCL)
 	$(call openroad,6_3_fill,$(FLOW_DIR)/fill.tcl)
 
+# Transition and hold repair on the routed design's own parasitics
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(COMMON_TCL) $(SDC_FILES)
+	$(call openroad,6_4_eco,$(FLOW_DIR)/eco.tcl)
+
 # The final database, DEF, netlist and SPEF, then shift timing on them
-$(BUILD)/final.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)
+$(BUILD)/final.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(call openroad,7_final,$(FLOW_DIR)/final.tcl) || { rm -f $@; exit 1; }
 	$(call openroad,7_final_shift,$(FLOW_DIR)/final_shift.tcl) || { rm -f $@; exit 1; }
 
