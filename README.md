@@ -12,9 +12,10 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 
 The design is not signed off. The slice was routed to GDS and signed off
 (SIGNOFF PASS, run `slice_full2`) before its pins moved to M3; the slice with
-M3 pins is routed to GDS and fails its sign-off on 5 pins' slew, by 1.5 ps. The top is placed on a new floorplan and runs
-through scan stitching and its clock tree, but misses setup by about 800 ps
-and has no routed database.
+M3 pins is routed to GDS and fails its sign-off on 5 pins' slew, by 1.5 ps.
+The top is placed with setup repair at -59.9 ps (placement P3) and runs
+through scan stitching, its clock tree and hold repair, where its clock gates'
+enables miss setup by 290 ps; it has no routed database.
 
 ## Documents
 
@@ -62,9 +63,9 @@ steps side by side on fixed cores and prints a summary line:
 | `make bench`, `make mutants` | Testbench and mutation runs on both levels |
 | `make xcheck` | Four-state reset check and directed bank testbench |
 | `make model` | Murphi models, each under five minutes (outside CI) |
-| `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
+| `make slice` | Slice to GDS through its transition and hold ECO, with its LEF, Liberty per corner, netlist and SPEF |
 | `make place` | Top through placement on the placed slice's views |
-| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS |
+| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, the transition and hold ECO, final views and GDS |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
@@ -81,8 +82,8 @@ Figures come from the runs named beside them. A run named by a folder is a
 |---|---|---|---|
 | Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +13.9 ps (M3 pins); +31.6 ps on the earlier layout | `slice_m3` (SIGNOFF FAIL, electrical) at 526747c; `slice_full2` (SIGNOFF PASS), layout of 6e51fdb |
 | Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +13.9 ps (M3 pins); +12.4 ps earlier | `slice_m3`; `slice_full2` |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps | -801.1 ps (TNS -480,127 ps over 1,509 endpoints); -853.3 ps after the clock tree | top placement P2, b8ede6a (`runs/lds/README.md`) |
-| Hold at FF, top (placed, ideal clocks) | 0 | met (+2.7 ps) | top placement P2 |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps | -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints), -812.4 ps before it; -55.3 ps with the front-end RTL of 506c5ce; -290.1 ps after the clock tree and hold repair (clock-gate enables) | top placement P3, b8ede6a (`runs/lds/README.md`); placement of 506c5ce on the same flow |
+| Hold at FF, top | 0 | +2.7 ps placed (ideal clocks); -34.7 ps after the tree and hold repair | top placement P3 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) (M3 pins); 0.59% earlier | `slice_m3`; `slice_full2` |
 | Transition, slice | 150 ps | 151.5 ps on 5 pins (M3 pins) | `slice_m3` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
@@ -95,14 +96,14 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Outline | about twice as wide as tall | 526.176 x 199.800 um, 2.63 | top floorplan P2, b8ede6a |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
 | Global route, top | no overflow before detailed routing | 7,900 (M6 5,304), from 218,894 | routing estimate c7 (`runs/lds/README.md`) |
-| SLVT share | at most 28% of cells per level | slice 18.68%; top 4.4% after its tree (not routed) | `make cell-mix`, routed slice of 6e51fdb; top tree on P2 |
-| Hold buffers | under 8% of cell area per level | slice 7.38%; top 8.1% after its tree, hold left at -36.1 ps (7.7% in the trial on run 7) | `make cell-mix`, routed slice of 6e51fdb; top tree on P2 |
+| SLVT share | at most 28% of cells per level | slice 18.68%; top 6.8% after its tree (not routed) | `make cell-mix`, routed slice of 6e51fdb; top tree on P3 |
+| Hold buffers | under 8% of cell area per level | slice 7.38%; top 7.99% after its tree (13,287 buffers), hold left at -34.7 ps | `make cell-mix`, routed slice of 6e51fdb; top tree on P3 |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_full2` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
 | Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 of 734 or 735, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on run 7's stitched top |
 | Coverage | 90% of lines and branches | 100% of 703 lines and 155 branches | `--only coverage` on `signoff/lds.toml`, e9fe132 |
 | Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full2` |
-| Testbench mutants, top | 85% overall, 70% control | 28 of 30 (93.3%) and 16 of 20 (80%); survivors 27 and 30 are new and have no better test yet | `--only mutants` at b8ede6a |
+| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%) and 16 of 20 (80%); survivor 27 is killed by a new check, 30, 98, 107 and 109 change nothing the specification defines (not settled by the tool), 108 has no test | `--only mutants` at ebf3a4d |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
 | Four-state reset check | no unknown control output | pass | `scripts/xcheck.sh` in CI |
 
@@ -127,6 +128,12 @@ Closed:
   detailed routing, fill, final views and GDS (`make -C flow/lds gds`).
 - The top's scan chains shift in simulation, all 32 (`scripts/scan_shift.sh
   lds` on run 7's stitched top).
+- The top's placement ends with setup repair, which took P3 from -812.4 to
+  -59.9 ps. The front end's release and switch no longer wait for the
+  refusal bits or the head select (506c5ce), checked by a lockstep run
+  against the previous front end, the testbench and the four-state check.
+- A check on the mode change against the write-backs owed on one SRAM
+  (ebf3a4d), which kills the top's mutant 27.
 - Own checks: floorplan and scan targets, SLVT share and hold-buffer area,
   scan shift simulation, four-state reset check, and flat timing across the
   levels, each seen to fail on a planted fault.
@@ -137,21 +144,28 @@ Open (each miss stands in `signoff/pending`):
   is routed to GDS and views (layout of bb91c27 with the mending round of its
   route). Its sign-off (`slice_m3`, at 526747c) fails only `electrical`: 5 pins
   at 151.5 ps of slew against 150 ps. Setup +13.9 ps, hold +13.9 ps, drop
-  0.63%, DRC, LVS and gate simulation pass. The top's placements on the new
-  floorplan read an abstract written from this slice's global route and the
-  earlier slice's timing views.
-- The top misses setup by 801.1 ps after placement (P2, RTL b8ede6a) and by
-  853.3 ps after its clock tree and hold repair. The worst paths start at
-  the front end's copy of the applied mode and run through the new beat's
-  decode into the pass registers (37 levels). The pass select's own loop was shortened in the RTL
-  (b8ede6a), which gained about 40 ps after placement against the previous
-  RTL on the same floorplan (P1, -842.9 ps).
-- The top's routing estimate still overflows by 7,900 (run c7, from 218,894),
-  and the top has not been routed, so its sign-off checks after placement stand
-  open. Its outline is 2.63 times as wide as tall.
-- Flat timing and the top/slice clock comparison wait for a routed top.
-- Two new mutant survivors of the top's draw at b8ede6a (27 and 30) have no
-  better test yet.
+  0.63%, DRC, LVS and gate simulation pass. The transition and hold ECO stage
+  (f25e820) routes the whole slice again after its repair, because the detailed
+  router does not reroute only the changed nets of a database read from disk.
+  Its first run mended the 5 pins but left a 38-load net at 163.9 ps after the
+  new route; the run with a 25% margin had not finished when these figures were
+  taken, so `build/lds_slice` still holds the layout of bb91c27.
+- The top misses setup by 59.9 ps after placement (P3, RTL b8ede6a), against
+  -45 ps, on the `rst_n` to ready and return-valid paths (port to port, 272 ps
+  between the budgets) and the front ends' pick paths; the front-end RTL of
+  506c5ce takes its two worst internal groups off (-55.3 ps). After the clock
+  tree the worst endpoints are clock gates' enables, at up to -309.4 ps before
+  repair, because a gate's clock pin is about 220 ps ahead of the flops it
+  gates: the enables need registering or the gates splitting.
+- The top has not been routed. Its first global route on the routed slice's
+  views (P3) ran its overflow iterations for over an hour in this pass and
+  did not finish; the estimate of run c7 overflows by 7,900. Its outline is
+  2.63 times as wide as tall.
+- Flat timing, the top/slice clock comparison on a routed top, and the top's
+  sign-off wait for a routed top.
+- Mutant 108 (claim to far while both cores are refused) has no test, and four
+  survivors that change nothing the specification defines stay unsettled by
+  the tool's proof.
 - RTL freeze is not declared.
 
 ## Figures and commits
@@ -159,9 +173,11 @@ Open (each miss stands in `signoff/pending`):
 The slice figures come from the layout with M3 pins (built at bb91c27, slice
 RTL unchanged since 6e51fdb) and its sign-off run `slice_m3` at 526747c, whose
 figures stand in `runs/signoff.csv`; the earlier layout's figures (6e51fdb,
-`slice_full2` at e9fe132) are given beside them. The top's placement
-figures come from placement P2 (RTL b8ede6a, flow of e1f8e52) on views of the
-slice with M3 pins written from its global route, and its back-end figures
-from the trial on run 7 (`runs/lds/README.md`). The testbench figures come from
-`signoff run signoff/lds.toml --only lock,design,bench` at e9fe132, and the
-same run at b8ede6a gave the same figures.
+`slice_full2` at e9fe132) are given beside them. The top's figures come from
+placement P3 (RTL b8ede6a, flow of 407efc5 for the placement and of f25e820
+after it, eight threads) on the routed slice's views, recorded in
+`runs/lds/README.md`; the figure for 506c5ce comes from a placement of that
+RTL on the same flow. The testbench figures come from `signoff run
+signoff/lds.toml --only lock,design,bench` at e9fe132, and the same run at
+b8ede6a and at 506c5ce (run `bench_506c5ce`, with the test of ebf3a4d) gave
+the same figures; the top's mutant figures from `--only mutants` at ebf3a4d.

@@ -94,6 +94,42 @@ The tree stage first stopped at legalization (DPL-0036) on four clock buffers
 placed over the slices, beyond the legalizer's default reach; the stages after
 placement now give it a reach of 1000 x 200 (3197a63).
 
+## Placement P3 and its back end, on the routed slice's views
+
+P3 is placement P2's RTL (b8ede6a) on the views of the routed slice with M3
+pins (`SLICE_VIEWS=$PWD/build/lds_slice`), with eight threads. The placement
+stage now ends with `repair_timing -setup` on 20% of the failing endpoints
+(d6db5f5, 407efc5). The same repair on P2's database first took it from
+-801.1 to -88.6 ps in nine minutes (TNS -480,127 to -10,479 ps), mostly by
+sizing the front ends' fanout trees, which `repair_design` builds from the
+smallest buffer.
+
+| Stage | Result |
+|---|---|
+| Placement before setup repair | -812.4 ps (slow, ideal clocks) |
+| Placement after setup repair (729 s) | -59.9 ps, TNS -5,321.9 ps over 363 endpoints; hold +2.7 ps (fast); strips 66.9% and 66.3% |
+| Worst placed paths | `rst_n` to `a_req_ready` and `b_req_ready`, port to port (-59.9 and -57.8 ps, 363 and 413 um of wire); `old_bank` to `old_pending` (-57.1 ps, 22 levels) and the refusal registers to `held` (-54.9 ps, 25 levels) in `u_fe_a` |
+| Scan stitching | 11,928 scan flops; 15 `clk` chains, chain 31 for `reg_clk`, 16 slice chains |
+| Clock tree | top registers at 603.7 ps mean, 663.9 ps max (slow); slices' registers at 562.0 to 635.6 ps (slow) and 302.5 to 335.8 ps (fast, top mean 328.3 ps) |
+| Setup after the tree, before repair | -309.4 ps; every worst endpoint is a clock gate's enable |
+| Hold repair (setup repair left out, `SETUP_REPAIR_TNS=0`) | 13,287 hold buffers, 968.6 of 12,117.4 um2, 7.99% of cell area; hold left at -10.0 ps (slow) and -34.7 ps (fast); setup -290.1 ps; SLVT 6.8% of cells; 10 electrical violations |
+
+The clock gates set the timing after the tree. A gate's clock pin sits where
+its gated subtree starts, about 220 ps before the flops below it (450.2 against
+669.7 ps on the worst path, `u_fe_a/u_merge/ret_gate`, 256 flops), while its
+enable is launched from flops at the leaves and runs through the front end's
+logic. The gate's own OR of enable and `~rst_n` also drove a long wire into
+the enable pin at 241 ps of slew. With ideal clocks at placement an enable
+therefore needs about +250 ps of slack.
+
+The first tree run with setup repair on every move printed no iteration after
+its first in 37 minutes, at such an enable, and was stopped. A rerun from the
+saved tree (two threads, every move) did not stall, so the cause is not known.
+Without buffering the repair went from -309.4 to -144.1 ps in 2,340 iterations
+(about 45 minutes), the worst endpoint still `u_fe_b/old_gate`, and it was
+stopped to leave time for routing; the stages after placement then ran with
+setup repair left out.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
