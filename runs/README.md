@@ -19,3 +19,4 @@ pictures.
 | Top routing estimate, cause and cure, runs c1 to c7 | fc1e682 | overflow 218,894 -> 7,900 (M6 halved over the slices' M5 obstruction; corridor 11.88 um) | [lds/README.md](lds/README.md) |
 | Slice with every pin on M3, and its sign-off `slice_m3` | fc1e682, bb91c27 (layout), 526747c (sign-off) | routed after one mending round; +13.9 / +13.9 ps, drop 0.63%; SIGNOFF FAIL on 5 pins' slew (151.5 ps) | [lds_slice/README.md](lds_slice/README.md) |
 | Front-end pass loop in RTL, top placements P1 and P2 on the new floorplan | b8ede6a | -842.9 ps (previous RTL) -> -801.1 ps; die 526.176 x 199.800 um | [lds/README.md](lds/README.md) |
+| Top placement P3 on the routed slice's views, with setup repair at placement; its scan stitching, clock tree and hold repair | b8ede6a (RTL), 407efc5 and f25e820 (flow) | -812.4 -> -59.9 ps placed; -290.1 ps after the tree, clock-gate enables worst; 13,287 hold buffers (7.99%) | [lds/README.md](lds/README.md) |

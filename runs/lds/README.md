@@ -6,8 +6,8 @@ The top is floorplanned from the slice's abstract and placed with ideal clocks b
 stitching, the clock tree, global and detailed routing, fill and the final views.
 The runs of the earlier floorplan (runs 1 to 7 below) were made on the routed
 slice's views (`make -C flow/lds place SLICE_VIEWS=$PWD/build/lds_slice` after
-`make slice`). The placement picture is that of run P2 and the congestion map
-that of run c7.
+`make slice`). The placement picture and the picture after the clock tree are
+those of run P3, and the congestion map that of run c7.
 
 ## Back end on run 7's placement
 
@@ -130,6 +130,8 @@ Without buffering the repair went from -309.4 to -144.1 ps in 2,340 iterations
 stopped to leave time for routing; the stages after placement then ran with
 setup repair left out.
 
+![Placement P3 after the clock tree and hold repair, shaded by density](lds_cts.png)
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
@@ -204,7 +206,7 @@ Total overflow fell from 888,972 at 8 lanes (e833941) to 218,894, and M6 from
 108% to 59% of its resource, but the route still ends with congestion
 (GRT-0115). Setup on the routes reads -815.2 ps.
 
-![Placement density, run 7](lds_placed.png)
+![Placement density, run P3 (the picture of run 7 was replaced)](lds_placed.png)
 
 ![Routing congestion, run 6](lds_congestion.png)
 
