@@ -130,6 +130,8 @@ Without buffering the repair went from -309.4 to -144.1 ps in 2,340 iterations
 stopped to leave time for routing; the stages after placement then ran with
 setup repair left out.
 
+![Placement P3, shaded by density](lds_placed.png)
+
 ![Placement P3 after the clock tree and hold repair, shaded by density](lds_cts.png)
 
 ## Runs at 6 lanes, first floorplan
@@ -205,8 +207,6 @@ after the packing, before repair).
 Total overflow fell from 888,972 at 8 lanes (e833941) to 218,894, and M6 from
 108% to 59% of its resource, but the route still ends with congestion
 (GRT-0115). Setup on the routes reads -815.2 ps.
-
-![Placement density, run P3 (the picture of run 7 was replaced)](lds_placed.png)
 
 ![Routing congestion, run 6](lds_congestion.png)
 
