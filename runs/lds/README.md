@@ -130,6 +130,22 @@ Without buffering the repair went from -309.4 to -144.1 ps in 2,340 iterations
 stopped to leave time for routing; the stages after placement then ran with
 setup repair left out.
 
+Two front-end RTL changes were placed on the same flow. The first (506c5ce,
+merged) takes the refusal bits and the head select off the release and the switch: the groups `near_refused` to `held` went from -54.8 to +340.1 ps and `head_sel` to
+`count` from -26.3 to +160.6 ps, and the worst placed path became refusal to
+pick to `old_row` in `u_fe_b` at -55.3 ps (TNS -8,680 ps over 492
+endpoints). A second, on the clock gates' enables, registered most enables a
+cycle ahead and split the old beat's gate into nine. At placement it brought
+the pass, record, merge and return gates to +486 ps or more and the beat
+buffer's gates to +137 ps or more, but the old beat's gates stayed at -71.1
+to +13.4 ps, and a load enable that replaced the input register's gate put
+`rst_n` (through `req_ready`) on a large tree: the placement read -138.4 ps,
+with `rst_n` to the ready and return-valid ports at -105 to -138 ps. That
+placement also had those four pins moved to the south end of their edges,
+which lengthened the wire from `rst_n` (482 um against 413 um on P3), because
+pins are placed after global placement and the gating cells stay where the
+placer put them. Neither change was merged.
+
 ![Placement P3, shaded by density](lds_placed.png)
 
 ![Placement P3 after the clock tree and hold repair, shaded by density](lds_cts.png)
