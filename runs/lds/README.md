@@ -142,9 +142,9 @@ to +13.4 ps, and a load enable that replaced the input register's gate put
 `rst_n` (through `req_ready`) on a large tree: the placement read -138.4 ps,
 with `rst_n` to the ready and return-valid ports at -105 to -138 ps. That
 placement also had those four pins moved to the south end of their edges,
-which lengthened the wire from `rst_n` (482 um against 413 um on P3), because
+which lengthened the wires from `rst_n` (412 to 494 um, against 363 and 413 um on P3), because
 pins are placed after global placement and the gating cells stay where the
-placer put them. Neither change was merged.
+placer put them. Neither the second change nor the pin move was merged.
 
 ![Placement P3, shaded by density](lds_placed.png)
 
