@@ -156,7 +156,9 @@ Open (each miss stands in `signoff/pending`):
   506c5ce takes its two worst internal groups off (-55.3 ps). After the clock
   tree the worst endpoints are clock gates' enables, at up to -309.4 ps before
   repair, because a gate's clock pin is about 220 ps ahead of the flops it
-  gates: the enables need registering or the gates splitting.
+  gates: the enables need registering or the gates splitting. A trial that
+  registered most enables (not merged) left the old beat's gates at -71.1 ps
+  and put `rst_n` on a larger tree (`runs/lds/README.md`).
 - The top has not been routed. Its first global route on the routed slice's
   views (P3) ran its overflow iterations for over an hour in this pass and
   did not finish; the estimate of run c7 overflows by 7,900. Its outline is
