@@ -101,9 +101,9 @@ Figures come from the runs named beside them. A run named by a folder is a
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_full2` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
 | Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 of 734 or 735, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on run 7's stitched top |
-| Coverage | 90% of lines and branches | 100% of 703 lines and 155 branches | `--only coverage` on `signoff/lds.toml`, e9fe132 |
+| Coverage | 90% of lines and branches | 100% of 811 lines and 189 branches | `--only coverage` in CI on a clean clone of 0504c22 |
 | Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full2` |
-| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%) and 16 of 20 (80%); survivor 27 is killed by a new check, 30, 98, 107 and 109 change nothing the specification defines (not settled by the tool), 108 has no test | `--only mutants` at ebf3a4d |
+| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%) and 19 of 20 (95%); survivors 30 and 99 (the same fault as 98 of the earlier draw) change nothing the specification defines and are not settled by the tool; 27 of the earlier draw is killed by a new check | `--only mutants` in CI on a clean clone of 0504c22; ebf3a4d for mutant 27 |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
 | Four-state reset check | no unknown control output | pass | `scripts/xcheck.sh` in CI |
 
@@ -165,9 +165,9 @@ Open (each miss stands in `signoff/pending`):
   2.63 times as wide as tall.
 - Flat timing, the top/slice clock comparison on a routed top, and the top's
   sign-off wait for a routed top.
-- Mutant 108 (claim to far while both cores are refused) has no test, and four
-  survivors that change nothing the specification defines stay unsettled by
-  the tool's proof.
+- Two mutant survivors of the top's draw at 0504c22 (30 and 99) change nothing
+  the specification defines, but the tool's proof does not settle them; 108 of
+  the earlier draw (claim to far while both cores are refused) has no test.
 - RTL freeze is not declared.
 
 ## Figures and commits
@@ -182,4 +182,5 @@ after it, eight threads) on the routed slice's views, recorded in
 RTL on the same flow. The testbench figures come from `signoff run
 signoff/lds.toml --only lock,design,bench` at e9fe132, and the same run at
 b8ede6a and at 506c5ce (run `bench_506c5ce`, with the test of ebf3a4d) gave
-the same figures; the top's mutant figures from `--only mutants` at ebf3a4d.
+the same figures; the top's mutant and coverage figures from CI on a clean
+clone of 0504c22.
