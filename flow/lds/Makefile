@@ -125,11 +125,12 @@ $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/s
 	$(OPENROAD) $(FLOW_DIR)/fill.tcl 2>&1 | tee $(BUILD)/logs/6_3_fill.log
 
 # Transition and hold repair on the routed design's own parasitics
+# The final stage does not read it yet: its runs on the slice have not ended clean.
 $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/logs/6_4_eco.log
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
-$(BUILD)/final.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
+$(BUILD)/final.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
                     $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log || { rm -f $@; exit 1; }
 	$(OPENROAD) $(FLOW_DIR)/final_shift.tcl 2>&1 | tee $(BUILD)/logs/7_final_shift.log || { rm -f $@; exit 1; }

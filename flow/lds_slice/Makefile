@@ -90,11 +90,12 @@ $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(COMMON_TCL)
 	$(call openroad,6_3_fill,$(FLOW_DIR)/fill.tcl)
 
 # Transition and hold repair on the routed design's own parasitics
+# The final stage does not read it yet: its runs on the slice have not ended clean.
 $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(call openroad,6_4_eco,$(FLOW_DIR)/eco.tcl)
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
-$(BUILD)/final.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)
+$(BUILD)/final.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(call openroad,7_final,$(FLOW_DIR)/final.tcl) || { rm -f $@; exit 1; }
 	$(call openroad,7_final_shift,$(FLOW_DIR)/final_shift.tcl) || { rm -f $@; exit 1; }
 

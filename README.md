@@ -63,9 +63,10 @@ steps side by side on fixed cores and prints a summary line:
 | `make bench`, `make mutants` | Testbench and mutation runs on both levels |
 | `make xcheck` | Four-state reset check and directed bank testbench |
 | `make model` | Murphi models, each under five minutes (outside CI) |
-| `make slice` | Slice to GDS through its transition and hold ECO, with its LEF, Liberty per corner, netlist and SPEF |
+| `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
+| `make -C flow/lds_slice eco`, `make -C flow/lds eco` | Transition and hold ECO on the routed database (`6_4_eco.odb`), not yet read by the final stage |
 | `make place` | Top through placement on the placed slice's views |
-| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, the transition and hold ECO, final views and GDS |
+| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
@@ -145,11 +146,15 @@ Open (each miss stands in `signoff/pending`):
   route). Its sign-off (`slice_m3`, at 526747c) fails only `electrical`: 5 pins
   at 151.5 ps of slew against 150 ps. Setup +13.9 ps, hold +13.9 ps, drop
   0.63%, DRC, LVS and gate simulation pass. The transition and hold ECO stage
-  (f25e820) routes the whole slice again after its repair, because the detailed
-  router does not reroute only the changed nets of a database read from disk.
-  Its first run mended the 5 pins but left a 38-load net at 163.9 ps after the
-  new route; the run with a 25% margin had not finished when these figures were
-  taken, so `build/lds_slice` still holds the layout of bb91c27.
+  (f25e820, `make -C flow/lds_slice eco`) routes the whole slice again after
+  its repair, because the detailed router does not reroute only the changed
+  nets of a database read from disk. Its first run mended the 5 pins but left
+  a 38-load net at 163.9 ps after the new route. The second, at a 25% margin
+  (83 cells new or resized), left 2 markers near (32.6, 88.6) um, a short on M2
+  and a spacing to VSS on M3 at `near_data[129]`, through 24 iterations and a
+  mending round, because no cell is named at them to move. The final stage
+  does not read the ECO's database yet, and `build/lds_slice` still holds the
+  layout of bb91c27.
 - The top misses setup by 59.9 ps after placement (P3, RTL b8ede6a), against
   -45 ps, on the `rst_n` to ready and return-valid paths (port to port, 272 ps
   between the budgets) and the front ends' pick paths; the front-end RTL of
