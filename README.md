@@ -165,9 +165,10 @@ Open (each miss stands in `signoff/pending`):
   registered most enables (not merged) left the old beat's gates at -71.1 ps
   and put `rst_n` on a larger tree (`runs/lds/README.md`).
 - The top has not been routed. Its first global route on the routed slice's
-  views (P3) ran its overflow iterations for over an hour in this pass and
-  did not finish; the estimate of run c7 overflows by 7,900. Its outline is
-  2.63 times as wide as tall.
+  views (P3, 30 overflow iterations allowed) took 9 minutes of pin access and
+  had reached extra iteration 18 after about 85 minutes, when it was stopped;
+  it prints no overflow figure per iteration. The estimate of run c7
+  overflows by 7,900. Its outline is 2.63 times as wide as tall.
 - Flat timing, the top/slice clock comparison on a routed top, and the top's
   sign-off wait for a routed top.
 - Two mutant survivors of the top's draw at 0504c22 (30 and 99) change nothing

@@ -130,6 +130,12 @@ Without buffering the repair went from -309.4 to -144.1 ps in 2,340 iterations
 stopped to leave time for routing; the stages after placement then ran with
 setup repair left out.
 
+Global routing of P3 (M2 to M7, 0.25 on M2 to M5, M6 and M7 at full
+capacity, 30 overflow iterations allowed) took 552 s of pin access and then
+ran its extra iterations at two to four minutes each. It had reached
+iteration 18 after about 85 minutes and was stopped, with no overflow figure
+printed on the way.
+
 Two front-end RTL changes were placed on the same flow. The first (506c5ce,
 merged) takes the refusal bits and the head select off the release and the switch: the groups `near_refused` to `held` went from -54.8 to +340.1 ps and `head_sel` to
 `count` from -26.3 to +160.6 ps, and the worst placed path became refusal to
