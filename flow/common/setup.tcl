@@ -6,6 +6,20 @@ set kit_vts {LVT RVT SLVT}
 # Cells that the flow must not add
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# Delay cells that hold repair may use
+# The xp pattern above bars the kit's hold buffers too. HB4xp67 gives about 30 ps at the fast corner for
+# 0.102 um2, against 12 ps for BUFx2's 0.073, so the top's 13,287 hold buffers of placement P3 (80% of their
+# area on QN to SI links between differently gated clock branches) would take about half the area.
+set kit_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Repair hold with the delay cells allowed, and bar them again for the later steps
+proc repair_hold_with_delay_cells {args} {
+    unset_dont_use $::kit_hold_cells
+    repair_timing -hold {*}$args
+    set_dont_use $::kit_hold_cells
+}
+
 # Read the technology, the cell LEFs of every Vt and the macros' LEFs
 proc read_kit_lefs {macro_lefs} {
     read_lef $::kit_dir/lef/asap7_tech_1x_201209.lef

@@ -66,7 +66,7 @@ if {$::env(SETUP_REPAIR_TNS) > 0} {
 # Repair hold at every corner, shift paths too
 # scan_en is left free, so that the QN to SI paths and the enable itself get hold repair.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 20
+repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 20
 step_time repair_hold
 
 # Repair slew and capacitance left by the hold buffers

@@ -21,9 +21,15 @@ pin_access
 step_time pin_access
 
 # Route
-# A route that ends with overflow keeps its database and report for a look, and the stage stops.
-if {[catch {global_route -congestion_report_file $reports/6_1_congestion.rpt -congestion_iterations 30 -verbose} \
-        message]} {
+# A route that ends with overflow keeps its database and report for a look, and the stage stops, unless
+# GRT_ALLOW_CONGESTION=1 lets a first pass go on to the detailed router with the overflow it reports.
+set grt_options [list -congestion_report_file $reports/6_1_congestion.rpt \
+    -congestion_iterations $::env(GRT_ITERATIONS) -verbose]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+    lappend grt_options -allow_congestion
+    puts "global route: overflow allowed (GRT_ALLOW_CONGESTION=1)"
+}
+if {[catch {global_route {*}$grt_options} message]} {
     write_db $build/6_1_grt_failed.odb
     error "global route: $message"
 }
@@ -43,7 +49,7 @@ for {set round 1} {$round <= 2} {incr round} {
         repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering
     }
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
+    repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement -max_displacement {1000 200}
     check_legal

@@ -19,8 +19,20 @@ proc plan_pins {} {
     set spine_x1 [ord::dbu_to_microns $spine_x1]
     puts [format "pins: south ports between x %.3f and %.3f" $spine_x0 $spine_x1]
 
-    set_io_pin_constraint -pin_names [get_ports a_*] -region left:*
-    set_io_pin_constraint -pin_names [get_ports b_*] -region right:*
+    # Put each core's ready and return valid at the south end of its edge
+    # Both are gated combinationally by rst_n, whose pin is on the south edge, and the path between the two
+    # ports has 272 ps. From mid-edge its wire was 363 um long and missed by 60 ps.
+    set gated {a_req_ready a_ret_valid b_req_ready b_ret_valid}
+    foreach side {a b} edge {left right} {
+        set ports {}
+        foreach port [get_ports ${side}_*] {
+            if {[get_full_name $port] ni $gated} {
+                lappend ports $port
+            }
+        }
+        set_io_pin_constraint -pin_names $ports -region $edge:*
+        set_io_pin_constraint -pin_names [get_ports "${side}_req_ready ${side}_ret_valid"] -region $edge:0-12
+    }
     set_io_pin_constraint -pin_names [get_ports {reg_* clk reg_clk rst_n scan_*}] -region bottom:$spine_x0-$spine_x1
     place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:*
 }

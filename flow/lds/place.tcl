@@ -202,6 +202,62 @@ proc place_constant_outputs {} {
 }
 place_constant_outputs
 
+# Move the reset-gated outputs to their pins
+# An output gated by rst_n combinationally (ready and return valid) has a port-to-port path from rst_n's pin
+# on the south edge. The pins sit at the south end of their edges, but the gate and the output buffer stay
+# where global placement put them, mid-strip, which made the wire 412 to 494 um long instead of about 260.
+# Each gate that takes the reset input buffer's net, and the output buffer that it drives, go to the pin.
+proc place_reset_gated_outputs {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set reset_net ""
+    foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            set reset_net [$output getNet]
+        }
+    }
+    if {$reset_net eq ""} {
+        error "place: no input buffer found on rst_n"
+    }
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set buffer [$iterm getInst]
+            set input [$buffer findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set gate ""
+            foreach source [[$input getNet] getITerms] {
+                if {![$source isOutputSignal]} continue
+                foreach pin [[$source getInst] getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] eq $reset_net} {
+                        set gate [$source getInst]
+                    }
+                }
+            }
+            if {$gate eq ""} continue
+            foreach inst [list $buffer $gate] {
+                set master [$inst getMaster]
+                set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+                set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+                $inst setPlacementStatus PLACED
+                $inst setLocation $x $y
+            }
+            puts "place: [$bterm getName] gated by rst_n in [$gate getName], moved to its pin"
+            incr moved
+        }
+    }
+    if {$moved != 4} {
+        error "place: $moved reset-gated outputs found, 4 expected"
+    }
+}
+place_reset_gated_outputs
+
 step_time global_placement
 report_strips global
 write_db $build/4_place_global.odb

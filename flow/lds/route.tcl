@@ -27,7 +27,11 @@ if {![design_is_routed]} {
 puts "route: $marker_count DRC markers"
 if {$marker_count} {
     write_db $build/6_2_route_failed.odb
-    error "detailed routing left $marker_count DRC markers"
+    # ROUTE_ALLOW_MARKERS=1 lets a first pass go on to fill, GDS and sign-off, whose DRC then counts them
+    if {!$::env(ROUTE_ALLOW_MARKERS)} {
+        error "detailed routing left $marker_count DRC markers"
+    }
+    puts "route: $marker_count DRC markers left, written on as 6_2_route.odb (ROUTE_ALLOW_MARKERS=1)"
 }
 write_db $build/6_2_route.odb
 step_time check

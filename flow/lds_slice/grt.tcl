@@ -40,12 +40,13 @@ report_scene_slack "global route, before repair"
 # top's flat timing takes. scan_en is left free during hold repair, as after the tree, so that shift paths
 # keep their margin. Legalization and rerouting after a round cost a few ps of hold and can push a long net
 # over the slew limit, so a second round mends what the first left, and a third runs while either margin
-# is still short.
+# is still short. Detailed routing took a net's slew 15 ps past a 10% margin (151.5 ps on 5 pins of the
+# layout of bb91c27), so transition and capacitance keep a margin of 25%.
 set setup_target 30
 set hold_target 12
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -setup_margin 33 -repair_tns 100
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 10
