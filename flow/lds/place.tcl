@@ -207,20 +207,25 @@ place_constant_outputs
 # on the south edge. The pins sit at the south end of their edges, but the gate and the output buffer stay
 # where global placement put them, mid-strip, which made the wire 412 to 494 um long instead of about 260.
 # Each gate that takes the reset input buffer's net, and the output buffer that it drives, go to the pin.
+# On the shared reset net the gates also hung on its fanout tree, whose buffers sit near the middle of the
+# die (placement P4: 396 to 413 um, -125 ps), so each side's gates get a branch of their own from the port.
 proc place_reset_gated_outputs {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
+    set port_net [[$block findBTerm rst_n] getNet]
     set reset_net ""
-    foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+    set reset_buffer ""
+    foreach iterm [$port_net getITerms] {
         set output [[$iterm getInst] findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             set reset_net [$output getNet]
+            set reset_buffer [$iterm getInst]
         }
     }
     if {$reset_net eq ""} {
         error "place: no input buffer found on rst_n"
     }
-    set moved 0
+    set gates [dict create]
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
         set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -237,6 +242,7 @@ proc place_reset_gated_outputs {} {
                 foreach pin [[$source getInst] getITerms] {
                     if {[$pin isInputSignal] && [$pin getNet] eq $reset_net} {
                         set gate [$source getInst]
+                        set reset_pin $pin
                     }
                 }
             }
@@ -248,12 +254,29 @@ proc place_reset_gated_outputs {} {
                 $inst setPlacementStatus PLACED
                 $inst setLocation $x $y
             }
+            dict lappend gates [string index [$bterm getName] 0] $reset_pin
             puts "place: [$bterm getName] gated by rst_n in [$gate getName], moved to its pin"
-            incr moved
         }
     }
-    if {$moved != 4} {
-        error "place: $moved reset-gated outputs found, 4 expected"
+    if {[llength [concat {*}[dict values $gates]]] != 4} {
+        error "place: [llength [concat {*}[dict values $gates]]] reset-gated outputs found, 4 expected"
+    }
+
+    # Drive each side's gates from the port through a buffer of their own
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    lassign [$reset_buffer getLocation] x y
+    dict for {side pins} $gates {
+        set buffer [odb::dbInst_create $block $master rst_n_gate_buffer_$side]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $port_net
+        set net [odb::dbNet_create $block rst_n_gates_$side]
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        puts "place: [llength $pins] reset gates of side $side on their own branch"
     }
 }
 place_reset_gated_outputs
