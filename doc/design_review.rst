@@ -122,9 +122,12 @@ end of the table.
        head is served.
      - ``tb/lds_bank_tb.sv`` drives the starving pattern (period 3 against a
        head period of 6) at the bank. ``+test=shared`` bounds each core's
-       latency under pressure, fairness and lock polling. ``model/bank.m``
-       finds the 34-cycle starving trace with the claim off and none with it
-       on.
+       latency under pressure, fairness and lock polling. In every bank it
+       also sends far atomics and near reads and writes to one SRAM, so that
+       both heads are refused by the full buffer in one cycle, and holds the
+       near core's wait between returns to the fairness bound of 24 cycles.
+       ``model/bank.m`` finds the 34-cycle starving trace with the claim off
+       and none with it on.
    * - 13
      - A register reset during a mode change toggles the applied mode for as
        long as the reset lasts, and ``ready`` can rise between changes.

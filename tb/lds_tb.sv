@@ -29,6 +29,7 @@ module lds_tb;
   localparam int FAIR_BEATS = 48;
   localparam int PRESSURE_BEATS = 40;
   localparam int LOCK_POLLS = 24;
+  localparam int TIE_BEATS = 24;
   localparam lane_mask_t ALL = '1;
 
   // One core port: beats to offer, the beat on the port, beats awaiting return
@@ -2228,6 +2229,10 @@ module lds_tb;
     note("core B streams atomics to one SRAM while core A uses it");
     for (int offset = 0; offset < 8; offset++)
       pressure_phase(offset);
+    note("far atomics keep one SRAM's write buffer full while the near core reads and writes there");
+    for (int half = 0; half < 2; half++)
+      for (int bank = 0; bank < 16; bank++)
+        tie_phase(half, bank, bank % 2);
     note("core B polls a lock with atomics until core A releases it");
     for (int offset = 0; offset < 8; offset++)
       lock_phase(offset);
@@ -2464,6 +2469,66 @@ module lds_tb;
       error("bench: core A made fewer than two accesses during core B's stream");
     note($sformatf("  offset %0d, bank %0d of half %0s, core B %0s on %0d words: core A %0d beats, longest %0d cycles from offer to return; core B longest wait between returns %0d cycles",
                    offset, bank, core_name(half), (offset / 2) % 2 == 1 ? "adds and reads" : "adds", words, beats, worst, gap));
+  endtask
+
+  // The far core streams atomics on new words of one SRAM while the near core
+  // reads and writes its own words there, one lane a beat. The atomics keep
+  // the write buffer full, so both cores' heads are often refused by it in
+  // the same cycle. The claim then goes to the core that the pointer favours
+  // and the pointer moves, so a near core that loses one such tie is favoured
+  // at its next collision or tie, and its returns are held to the fairness
+  // bound of a bank without atomics.
+  task automatic tie_phase(input int half, input int bank, input int offset);
+    lds_beat stream [$];
+    lds_beat near_beats [$];
+    lds_beat b;
+    int streamer;
+    int pool [2][$];
+    int near_gap;
+    int stream_gap;
+    longint start;
+
+    streamer = 1 - half;
+    for (int j = 0; j < 4; j++)
+      pool[half].push_back(sram_word(half, half, bank, j));
+    for (int j = 0; j < 8; j++)
+      pool[streamer].push_back(sram_word(streamer, half, bank, j));
+    set_words(half, pool[half]);
+    set_words(streamer, pool[streamer]);
+
+    // far atomics on eight words of the even SRAM, more than the buffer holds
+    start = cycle + 4;
+    for (int k = 0; k < TIE_BEATS; k++) begin
+      b = traffic::stride_beat(streamer, OP_ADD, 0, ALL);
+      for (int i = 0; i < LANES; i++)
+        b.addr[i] = traffic::byte_addr(pool[streamer][(k * LANES + i) % 8]);
+      if (k == 0)
+        b.not_before = start + offset;
+      stream.push_back(b);
+      offer(b);
+    end
+
+    // near reads and writes back to back on the same SRAM
+    for (int k = 0; k < 2 * TIE_BEATS; k++) begin
+      b = pool_beat(half, $urandom_range(0, 1) ? OP_WRITE : OP_READ, pool[half]);
+      b.mask = lane_mask_t'(1) << $urandom_range(0, LANES - 1);
+      if (k == 0)
+        b.not_before = start;
+      near_beats.push_back(b);
+      offer(b);
+    end
+    wait_idle();
+
+    near_gap = return_gap(near_beats);
+    stream_gap = return_gap(stream);
+    if (near_gap > FAIR_GAP)
+      error($sformatf("core %0s waited %0d cycles between returns on bank %0d of its own half while core %0s's atomics filled the buffer, above %0d",
+                      core_name(half), near_gap, bank, core_name(streamer), FAIR_GAP));
+    if (stream_gap > STARVE_LIMIT)
+      error($sformatf("core %0s waited %0d cycles between atomic returns on bank %0d of half %0s, above %0d",
+                      core_name(streamer), stream_gap, bank, core_name(half), STARVE_LIMIT));
+    note($sformatf("  bank %0d of half %0s: longest wait between returns, near core %0s %0d cycles, far core %0s %0d cycles",
+                   bank, core_name(half), core_name(half), near_gap, core_name(streamer), stream_gap));
   endtask
 
   // Core B polls a lock with swaps, between atomics that fill its SRAM's
