@@ -42,7 +42,9 @@ report_scene_slack "global route, before repair"
 # Repair on the routed parasitics
 # scan_en is left free during hold repair, as after the tree, so that shift paths keep their margin. Setup
 # repair leaves out buffering, as after the tree.
-for {set round 1} {$round <= 2} {incr round} {
+# GRT_REPAIR_ROUNDS=0 leaves the repair to a later ECO: on placement P3 the first round's repair_design sat
+# at its first progress line for 55 minutes.
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     if {$::env(SETUP_REPAIR_TNS) > 0} {
@@ -74,6 +76,8 @@ report_path_summary 20 -scenes slow
 report_path_wires 30 $reports/6_1_grt_paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
     > $reports/6_1_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/6_1_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes {slow fast} \
     > $reports/6_1_grt_electrical.rpt
 set electrical [open $reports/6_1_grt_electrical.rpt]
