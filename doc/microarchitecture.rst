@@ -342,6 +342,13 @@ ahead:
    * - lane slots, near and far
      - for each slot, the issued lanes of the pass that the merge takes next
      - the pass record, one stage before the merge reads it
+   * - refused slots
+     - for each slot, whether a lane of the returns now in the merge input
+       register was refused
+     - the refusal ports and the next lane slots
+   * - old beat select
+     - the old beat's slot, one-hot, beside its index
+     - the pick, or the allocation select of the new beat
    * - head lanes, near and far
      - the issued lanes of the head beat in the pass that the merge takes
        next, and whether that pass clears the head's young bit
@@ -359,9 +366,10 @@ ahead:
      - the number of slots in use, as a thermometer code
      - itself, shifted by one for a release or an acceptance alone
 
-The merge forms the flag of each slot with a refused lane from the lane slots
-and the refusal bits in the last gates, and the pick compares every pair of
-candidate slots at once, counting from the head. The switch to a beat older
+The merge registers the flag of each slot with a refused lane as the refusals
+arrive, and the pick compares every pair of candidate slots at once, counting
+from the head, so the pick reads registers only. A switch implies a pick, so
+the pick alone chooses between its own fields and the new beat's. The switch to a beat older
 than the old beat does not wait for the pick. The oldest candidate is older
 than the old beat exactly when any candidate is, so the switch is formed from
 the waiting slots and, for each lane, from the lane slots older than the old
@@ -370,7 +378,7 @@ a register of its own beside the held banks.
 
 The release reads only the head state, the head lanes and the refusal bits. The
 merge input register holds the refusal bits twice. The inverted copy drives the
-release, the refused slots and banks and the switch, and the true copy drives
+release, the refused banks and the switch, and the true copy drives
 the beat buffer's slot updates and the choice of the release words, so that the
 late decisions do not carry the wide fanouts. The occupancy and the next value
 of ready are formed for each case of release and acceptance, and chosen by the
@@ -437,7 +445,7 @@ are:
      - beat buffer and return select take them inverted
    * - second copy of the refusal bits
      - inverted
-     - the release and the refused slots take the flop outputs
+     - the release and the switch take the flop outputs
    * - pass register (lane bus and hits)
      - inverted
      - its flops drive the lane bus
@@ -458,6 +466,67 @@ The old and head ports deliver the data words inverted, because the lane bus
 and the return register also load from a register one stage nearer the port
 (the input register and the merge input registers), which gives the words
 inverted. The last gate of these two ports is an inverting one.
+
+Clock gating
+~~~~~~~~~~~~
+
+The front end's wide registers load through clock gates. A gate takes its clock
+ahead of the flops that it drives, by the depth of the buffer tree below it,
+while its enable is launched at the leaves of the tree. Every enable is
+therefore a register, formed a cycle ahead from the next state, or at most one
+gate of logic on registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - pass register
+     - ``pass_gate``
+     - old or new beat valid, registered from the next old beat and the
+       acceptance
+   * - pass record, stages 1 to 6
+     - ``rec[1..6].rec_gate``
+     - a pass in the stage before, registered, the first stage from the
+       pass select's hits
+   * - merge input registers, near and far
+     - ``near_gate``, ``far_gate``
+     - returns due, registered from the record stage before them
+   * - return register
+     - ``ret_gate``
+     - head slot valid, a register of the beat buffer
+   * - beat fields of a slot
+     - ``slot[s].beat_gate``
+     - the slot's gate copy of the allocation select
+   * - data word of a slot's lane
+     - ``slot[s].lane[l].data_gate``
+     - the slot's gate copy of the allocation select, or a served return from
+       the lane slots and the true refusal bits
+   * - old beat fields
+     - ``old_gate``
+     - a load possible, registered from the acceptance, the new beat, the
+       candidate slots and the returns in the merge input registers in this
+       cycle and the next
+
+The old beat's fields load only when the old beat leaves or switches, and that
+decision waits for the pass select. Their gate therefore opens in every cycle
+in which the old beat may take the pick or the new beat, and the exact load
+chooses between the new value and the held one at the flops' D pins, as a
+load enable. The return register's gate opens in every cycle with a valid
+head, not only at a release. Its other loads are never seen, because the
+return data leave masked by the valid register.
+
+The input register has no gate. Its flops take the acceptance, which depends
+on the core's valid port late in the cycle, as a load enable. The acceptance
+includes rst_n, because the pass register loads the beat's fields in the first
+cycle of a reset and a beat refused by rst_n must not reach it.
+
+Every gate is also open while the front end is in reset, so that its flops
+leave reset known. A slot's gates take a copy of the allocation select that is
+also set during reset, and the other gates take a register of their own that
+holds rst_n inverted. Neither uses the front end's reset register, which drives
+every synchronous reset.
 
 Pipeline
 --------

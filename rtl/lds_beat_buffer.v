@@ -11,9 +11,12 @@ module lds_beat_buffer #(
     input  wire                     rst_n,
     input  wire                     scan_en,
 
-    // allocation of the new beat
+    // allocation of the new beat, and its slot registered as a one-hot select, with a copy for the clock
+    // gates that is also set throughout reset
     input  wire                     alloc,
     input  wire [3:0]               alloc_slot,
+    input  wire [SLOTS-1:0]         alloc_sel,
+    input  wire [SLOTS-1:0]         alloc_open,
     input  wire [3:0]               alloc_op_n,
     input  wire [LANES-1:0]         alloc_returns_n,
     input  wire [5*LANES-1:0]       alloc_bank_n,
@@ -71,15 +74,6 @@ module lds_beat_buffer #(
     wire [SLOTS*LANES-1:0]    served = ret_near_load | ret_far_load;
 
     assign pending = ~pending_n;
-
-    // Slot of the new beat
-    reg [SLOTS-1:0] alloc_sel;
-
-    always @* begin : alloc_slots
-        integer s;
-        for (s = 0; s < SLOTS; s = s + 1)
-            alloc_sel[s] = alloc & (alloc_slot == s[3:0]);
-    end
 
     always @(posedge clk) begin : state
         integer s;
@@ -176,9 +170,7 @@ module lds_beat_buffer #(
 
     generate
         for (g = 0; g < SLOTS; g = g + 1) begin : slot
-            localparam [3:0] INDEX = g;
-
-            wire load = alloc & (alloc_slot == INDEX);
+            wire load = alloc_sel[g];
             wire beat_gclk;
             reg [3:0]         op_q;
             reg [LANES-1:0]   returns_q;
@@ -189,8 +181,8 @@ module lds_beat_buffer #(
 
             lds_clock_gate beat_gate (
                 .clk(clk),
-                .enable(load),
-                .rst_n(rst_n),
+                .enable(alloc_open[g]),
+                .rst_n(1'b1),
                 .scan_en(scan_en),
                 .gclk(beat_gclk)
             );
@@ -220,8 +212,8 @@ module lds_beat_buffer #(
 
                 lds_clock_gate data_gate (
                     .clk(clk),
-                    .enable(load | near_load | far_load),
-                    .rst_n(rst_n),
+                    .enable(alloc_open[g] | near_load | far_load),
+                    .rst_n(1'b1),
                     .scan_en(scan_en),
                     .gclk(data_gclk)
                 );

@@ -48,6 +48,7 @@ module lds_front_end #(
     localparam [3:0] LAST_SLOT = SLOTS - 1;
 
     reg             ready_q;
+    reg             idle_q;
     reg [SLOTS-1:0] taken;
     reg [3:0]       tail;
     reg [3:0]       head;
@@ -62,6 +63,15 @@ module lds_front_end #(
 
     always @(posedge clk) begin
         rst_q <= rst_n;
+    end
+
+    // Hold the reset a second time, inverted, for the clock gates alone
+    // rst_q drives every flop's reset, and its buffer tree is too slow for the gate enables. The copy
+    // loads the opposite value, so synthesis keeps both.
+    reg gate_reset;
+
+    always @(posedge clk) begin
+        gate_reset <= ~rst_n;
     end
 
     assign req_ready = ready_q & rst_n;
@@ -96,6 +106,7 @@ module lds_front_end #(
     always @(posedge clk) begin
         if (!rst_q) begin
             ready_q <= 1'b0;
+            idle_q <= 1'b1;
             taken <= {SLOTS{1'b0}};
             tail <= 4'd0;
             head <= 4'd0;
@@ -103,6 +114,7 @@ module lds_front_end #(
             head_data_sel <= {{SLOTS-1{1'b0}}, 1'b1};
         end else begin
             ready_q <= admit_next & (release_head ? room_release : room_hold);
+            idle_q <= ~(release_head ? taken_release[0] : taken_hold[0]);
             taken <= release_head ? taken_release : taken_hold;
             if (accept)
                 tail <= (tail == LAST_SLOT) ? 4'd0 : tail + 4'd1;
@@ -114,7 +126,8 @@ module lds_front_end #(
         end
     end
 
-    assign idle = ~taken[0];
+    // The mode control is across the die, so idle leaves from a flop with no other load
+    assign idle = idle_q;
 
     // Lane pairs and operation of the arriving beat, compared ahead of the
     // input register to shorten the decode. The mode cannot change between a
@@ -160,7 +173,6 @@ module lds_front_end #(
     reg                  in_read_n;
     reg                  in_write_n;
     reg                  in_cas_n;
-    wire                 in_gclk;
 
     always @(posedge clk) begin
         if (!rst_q)
@@ -169,25 +181,39 @@ module lds_front_end #(
             in_valid <= accept;
     end
 
-    lds_clock_gate in_gate (
-        .clk(clk),
-        .enable(accept),
-        .rst_n(rst_q),
-        .scan_en(scan_en),
-        .gclk(in_gclk)
-    );
+    // Load the beat on acceptance and throughout reset
+    // The acceptance comes from the core's valid port late in the cycle, too late for a clock gate
+    // enable, so these flops take a load enable instead. The load keeps rst_n, because the pass register
+    // loads the beat's fields in the first cycle of a reset, and a beat refused by rst_n must not reach it.
+    wire in_load = accept | gate_reset;
 
-    always @(posedge in_gclk) begin
-        in_slot <= tail;
-        in_addr <= req_addr;
-        in_data <= req_data;
-        in_mask <= req_mask;
-        in_op <= req_op;
-        in_diff_bank <= ~req_same_bank;
-        in_diff_word <= ~req_same_word;
-        in_read_n <= ~req_read;
-        in_write_n <= ~req_write;
-        in_cas_n <= ~req_cas;
+    always @(posedge clk) begin
+        if (in_load) begin
+            in_slot <= tail;
+            in_addr <= req_addr;
+            in_data <= req_data;
+            in_mask <= req_mask;
+            in_op <= req_op;
+            in_diff_bank <= ~req_same_bank;
+            in_diff_word <= ~req_same_word;
+            in_read_n <= ~req_read;
+            in_write_n <= ~req_write;
+            in_cas_n <= ~req_cas;
+        end
+    end
+
+    // Register the slot of the beat that enters the beat buffer next
+    // Each slot's clock gates take a copy that is also set throughout reset, so that the gates open
+    // without the shared gate reset, whose one flop is too far from most of the slots.
+    reg [SLOTS-1:0] alloc_sel;
+    reg [SLOTS-1:0] alloc_open;
+
+    always @(posedge clk) begin : alloc_slots
+        integer s;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            alloc_sel[s] <= rst_q & accept & (tail == s[3:0]);
+            alloc_open[s] <= ~rst_n | (rst_q & accept & (tail == s[3:0]));
+        end
     end
 
     // Decode of the new beat. Wide fields pass between units inverted where
@@ -300,8 +326,8 @@ module lds_front_end #(
     reg [LANES-1:0]    old_pending;
     reg [3:0]          old_slot;
     reg [3:0]          old_op;
-    reg [5*LANES-1:0]  old_bank;
-    reg [9*LANES-1:0]  old_row;
+    reg  [5*LANES-1:0] old_bank;
+    reg  [9*LANES-1:0] old_row;
     reg [PAIRS-1:0]    old_same_bank;
     reg [PAIRS-1:0]    old_same_word;
 
@@ -318,6 +344,7 @@ module lds_front_end #(
     wire [LANES-1:0] new_head;
     wire [31:0]      new_left_banks;
     wire             old_any;
+    wire             old_rest;
 
     lds_pass_select #(
         .LANES(LANES)
@@ -345,6 +372,7 @@ module lds_front_end #(
         .new_head(new_head),
         .new_left_banks(new_left_banks),
         .old_any(old_any),
+        .old_rest(old_rest),
         .pass_banks(pass_banks),
         .pass_atomic_even(pass_atomic_even),
         .pass_atomic_odd(pass_atomic_odd)
@@ -365,6 +393,9 @@ module lds_front_end #(
     wire [SLOTS-1:0]       young_clear;
     wire [32*LANES-1:0]    merge_near_data_n;
     wire [32*LANES-1:0]    merge_far_data_n;
+    reg  [LANES-1:0]       rec_near [1:4];
+    reg                    rec_new_valid [1:4];
+    reg  [LANES-1:0]       rec_far [1:6];
 
     // Next oldest pending beat
 
@@ -380,7 +411,6 @@ module lds_front_end #(
     always @* begin : slots
         integer s;
         for (s = 0; s < SLOTS; s = s + 1) begin
-            old_sel[s] = (old_slot == s[3:0]);
             at_or_after_head[s] = (s[3:0] >= head);
             before_old[s] = (s[3:0] < old_slot);
             waiting[s] = |slot_pending[LANES*s +: LANES] & ~(old_valid & old_sel[s]);
@@ -470,9 +500,13 @@ module lds_front_end #(
     end
 
     wire [LANES-1:0] old_left = (old_pending & ~old_hit) | (old_returned & {LANES{old_valid}});
-    wire             old_keep = |old_left;
+    wire             old_keep = old_rest | |(old_returned & {LANES{old_valid}});
     wire             take_pick = pick_older | (~old_keep & pick_any);
-    wire             use_pick = pick_older | pick_any;
+
+    // Take the pick's fields, else the new beat's
+    // A switch to an older beat implies a pick, so the pick alone selects. Its read is 0 without a pick,
+    // so only the new beat's fields wait for the select.
+    wire             new_to_old = ~pick_any;
     wire             old_load = pick_older | ~old_keep;
 
     wire [3:0]         pick_op;
@@ -480,7 +514,6 @@ module lds_front_end #(
     wire [9*LANES-1:0] pick_row;
     wire [PAIRS-1:0]   pick_same_bank;
     wire [PAIRS-1:0]   pick_same_word;
-    wire               old_gclk;
 
     always @(posedge clk) begin
         if (!rst_q)
@@ -493,30 +526,46 @@ module lds_front_end #(
             old_pending <= new_left & {LANES{in_valid}};
     end
 
+    // Open the old beat's gate in every cycle that may load a valid beat, registered a cycle ahead
+    // A load that matters takes the pick or the new beat, so the gate opens after an acceptance, and while
+    // any slot other than the old beat's has pending lanes or lanes that may come back refused. The exact
+    // load then selects at the D pins, because it waits for the pass select.
+    reg old_open;
+
+    always @(posedge clk) begin
+        if (!rst_q)
+            old_open <= 1'b0;
+        else
+            old_open <= accept
+                      | in_valid
+                      | pick_any
+                      | (|rec_near[3])
+                      | (|rec_near[4])
+                      | (|rec_far[5])
+                      | (|rec_far[6]);
+    end
+
+    wire old_gclk;
+
     lds_clock_gate old_gate (
         .clk(clk),
-        .enable(old_load),
-        .rst_n(rst_q),
+        .enable(old_open),
+        .rst_n(~gate_reset),
         .scan_en(scan_en),
         .gclk(old_gclk)
     );
 
-    // The gate is closed whenever the beat is kept, so the fields need no late select
+    // The old slot is also held as a one-hot select, taken from the allocation select for the new beat.
+    // The select matters only while the old beat is valid, and a new beat becomes the old one only when valid.
     always @(posedge old_gclk) begin
-        if (use_pick) begin
-            old_slot <= pick_index;
-            old_op <= pick_op;
-            old_bank <= pick_bank;
-            old_row <= pick_row;
-            old_same_bank <= pick_same_bank;
-            old_same_word <= pick_same_word;
-        end else begin
-            old_slot <= in_slot;
-            old_op <= new_op;
-            old_bank <= new_bank;
-            old_row <= new_row;
-            old_same_bank <= ~in_diff_bank;
-            old_same_word <= ~in_diff_word;
+        if (old_load) begin
+            old_slot <= pick_index | (in_slot & {4{new_to_old}});
+            old_sel <= pick_any ? pick : alloc_sel;
+            old_op <= pick_op | (new_op & {4{new_to_old}});
+            old_bank <= pick_bank | (new_bank & {5*LANES{new_to_old}});
+            old_row <= pick_row | (new_row & {9*LANES{new_to_old}});
+            old_same_bank <= pick_same_bank | (~in_diff_bank & {PAIRS{new_to_old}});
+            old_same_word <= pick_same_word | (~in_diff_word & {PAIRS{new_to_old}});
         end
     end
 
@@ -571,6 +620,8 @@ module lds_front_end #(
         .scan_en(scan_en),
         .alloc(in_valid),
         .alloc_slot(in_slot),
+        .alloc_sel(alloc_sel),
+        .alloc_open(alloc_open),
         .alloc_op_n(~new_op),
         .alloc_returns_n(new_returns_n),
         .alloc_bank_n(new_bank_n),
@@ -666,10 +717,21 @@ module lds_front_end #(
     reg             pass_new_valid;
     wire            pass_gclk;
 
+    // Open the pass register when the old beat or the new beat is valid, registered a cycle ahead
+    // The next old beat is valid when it is kept, when a pick exists, or when the new beat leaves lanes.
+    reg pass_open;
+
+    always @(posedge clk) begin
+        if (!rst_q)
+            pass_open <= 1'b0;
+        else
+            pass_open <= old_keep | pick_any | (in_valid & |new_left) | accept;
+    end
+
     lds_clock_gate pass_gate (
         .clk(clk),
-        .enable(old_valid | in_valid),
-        .rst_n(rst_q),
+        .enable(pass_open),
+        .rst_n(~gate_reset),
         .scan_en(scan_en),
         .gclk(pass_gclk)
     );
@@ -726,10 +788,6 @@ module lds_front_end #(
         end
     end
 
-    reg [LANES-1:0] rec_near [1:4];
-    reg             rec_new_valid [1:4];
-    reg [LANES-1:0] rec_far [1:6];
-
     always @(posedge clk) begin : records
         integer s;
         if (!rst_q) begin
@@ -753,15 +811,24 @@ module lds_front_end #(
     end
 
     // Load each stage's tags only behind a pass
+    // Each stage's load is registered a cycle ahead from the stage before it. The first stage follows
+    // the lanes that the pass select issues, as every issued lane sets one hit bit.
     reg [6:1] rec_load;
+    reg       near_expect;
 
-    always @* begin : record_loads
+    always @(posedge clk) begin : record_loads
         integer s;
-        rec_load[1] = pass_new_valid | (|pass_near) | (|pass_far);
-        for (s = 2; s <= 4; s = s + 1)
-            rec_load[s] = rec_new_valid[s-1] | (|rec_near[s-1]) | (|rec_far[s-1]);
-        for (s = 5; s <= 6; s = s + 1)
-            rec_load[s] = |rec_far[s-1];
+        if (!rst_q) begin
+            rec_load <= 6'd0;
+            near_expect <= 1'b0;
+        end else begin
+            rec_load[1] <= in_valid | old_any | (|new_hit);
+            for (s = 2; s <= 4; s = s + 1)
+                rec_load[s] <= rec_load[s-1];
+            rec_load[5] <= |rec_far[3];
+            rec_load[6] <= rec_load[5];
+            near_expect <= |rec_near[2];
+        end
     end
 
     wire [7*LANES-1:0]   rec_from_old;
@@ -787,7 +854,7 @@ module lds_front_end #(
             lds_clock_gate rec_gate (
                 .clk(clk),
                 .enable(rec_load[g]),
-                .rst_n(rst_q),
+                .rst_n(~gate_reset),
                 .scan_en(scan_en),
                 .gclk(rec_gclk)
             );
@@ -813,23 +880,29 @@ module lds_front_end #(
 
     // Issued lanes of each slot for the merge, registered from the stage
     // before the one that it reads. Stages 3 and 5 hold the record inverted.
-    always @(posedge clk) begin : lane_slots
+    // The merge also takes the next values, to register the refused slots.
+    reg [SLOTS*LANES-1:0] near_lane_slot_next;
+    reg [SLOTS*LANES-1:0] far_lane_slot_next;
+
+    always @* begin : lane_slots
         integer s;
         integer i;
-        if (!rst_q) begin
-            near_lane_slot <= {SLOTS*LANES{1'b0}};
-            far_lane_slot <= {SLOTS*LANES{1'b0}};
-        end else begin
-            for (s = 0; s < SLOTS; s = s + 1)
-                for (i = 0; i < LANES; i = i + 1) begin
-                    near_lane_slot[LANES*s + i] <= rec_near[3][i]
+        for (s = 0; s < SLOTS; s = s + 1)
+            for (i = 0; i < LANES; i = i + 1) begin
+                near_lane_slot_next[LANES*s + i] = rst_q
+                                                 & rec_near[3][i]
                                                  & (~rec_from_old[3*LANES + i] ? (~rec_old_slot[12 +: 4] == s[3:0])
                                                                                : (~rec_new_slot[12 +: 4] == s[3:0]));
-                    far_lane_slot[LANES*s + i] <= rec_far[5][i]
+                far_lane_slot_next[LANES*s + i] = rst_q
+                                                & rec_far[5][i]
                                                 & (~rec_from_old[5*LANES + i] ? (~rec_old_slot[20 +: 4] == s[3:0])
                                                                               : (~rec_new_slot[20 +: 4] == s[3:0]));
-                end
-        end
+            end
+    end
+
+    always @(posedge clk) begin
+        near_lane_slot <= near_lane_slot_next;
+        far_lane_slot <= far_lane_slot_next;
     end
 
     // Head lanes and young clear
@@ -885,19 +958,22 @@ module lds_front_end #(
         .clk(clk),
         .rst_n(rst_q),
         .scan_en(scan_en),
-        .near_expect(|rec_near[3]),
+        .gate_reset(gate_reset),
+        .near_expect(near_expect),
         .near_ret_data(near_ret_data),
         .near_ret_refused(near_ret_refused),
         .near_issued(rec_near[4]),
         .near_lane_slot(near_lane_slot),
+        .near_lane_slot_next(near_lane_slot_next),
         .near_new_slot_n(~rec_new_slot[16 +: 4]),
         .near_new_valid(rec_new_valid[4]),
         .near_bank(~rec_bank[16*LANES +: 4*LANES]),
-        .far_expect(|rec_far[5]),
+        .far_expect(rec_load[6]),
         .far_ret_data(far_ret_data),
         .far_ret_refused(far_ret_refused),
         .far_issued(rec_far[6]),
         .far_lane_slot(far_lane_slot),
+        .far_lane_slot_next(far_lane_slot_next),
         .far_bank(~rec_bank[24*LANES +: 4*LANES]),
         .head_valid(head_valid),
         .head_young(head_young),

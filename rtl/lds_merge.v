@@ -9,6 +9,7 @@ module lds_merge #(
     input  wire                     clk,
     input  wire                     rst_n,
     input  wire                     scan_en,
+    input  wire                     gate_reset,
 
     // near returns and the record of their pass
     input  wire                     near_expect,
@@ -16,6 +17,7 @@ module lds_merge #(
     input  wire [LANES-1:0]         near_ret_refused,
     input  wire [LANES-1:0]         near_issued,
     input  wire [SLOTS*LANES-1:0]   near_lane_slot,
+    input  wire [SLOTS*LANES-1:0]   near_lane_slot_next,
     input  wire [3:0]               near_new_slot_n,
     input  wire                     near_new_valid,
     input  wire [4*LANES-1:0]       near_bank,
@@ -26,6 +28,7 @@ module lds_merge #(
     input  wire [LANES-1:0]         far_ret_refused,
     input  wire [LANES-1:0]         far_issued,
     input  wire [SLOTS*LANES-1:0]   far_lane_slot,
+    input  wire [SLOTS*LANES-1:0]   far_lane_slot_next,
     input  wire [4*LANES-1:0]       far_bank,
 
     // head beat
@@ -63,8 +66,8 @@ module lds_merge #(
 
     // Merge input registers
     // The refusal bits are held twice. The true copy updates the beat buffer's
-    // slots, and the inverted copy drives the release, the refused slots and
-    // banks and the old beat's switch, so that neither carries the other's fanout.
+    // slots, and the inverted copy drives the release, the refused banks and
+    // the old beat's switch, so that neither carries the other's fanout.
     // The copies load opposite values, so synthesis keeps both.
     reg [32*LANES-1:0] near_data_q;
     reg [LANES-1:0]    near_refused_q;
@@ -78,7 +81,7 @@ module lds_merge #(
     lds_clock_gate near_gate (
         .clk(clk),
         .enable(near_expect),
-        .rst_n(rst_n),
+        .rst_n(~gate_reset),
         .scan_en(scan_en),
         .gclk(near_gclk)
     );
@@ -86,7 +89,7 @@ module lds_merge #(
     lds_clock_gate far_gate (
         .clk(clk),
         .enable(far_expect),
-        .rst_n(rst_n),
+        .rst_n(~gate_reset),
         .scan_en(scan_en),
         .gclk(far_gclk)
     );
@@ -114,25 +117,42 @@ module lds_merge #(
     wire [LANES-1:0] near_refused = near_issued & near_refusals;
     wire [LANES-1:0] far_refused = far_issued & far_refusals;
 
-    // The refusal bits meet the issued lanes of each slot, registered from
-    // the record a stage early, in the last gate, because the next pass pick
-    // waits for the slots with a refused lane
+    // Sort the returned lanes of each slot, with the issued lanes registered
+    // from the record a stage early
     always @* begin : slot_updates
         integer i;
         integer s;
         for (s = 0; s < SLOTS; s = s + 1) begin
-            refused_slots[s] = 1'b0;
             for (i = 0; i < LANES; i = i + 1) begin
                 ret_near_load[LANES*s + i] = ~near_refused_q[i] & near_lane_slot[LANES*s + i];
                 ret_far_load[LANES*s + i] = ~far_refused_q[i] & far_lane_slot[LANES*s + i];
                 ret_refused[LANES*s + i] = (near_refused_q[i] & near_lane_slot[LANES*s + i])
                                          | (far_refused_q[i] & far_lane_slot[LANES*s + i]);
-                refused_slots[s] = refused_slots[s]
-                                 | (near_refusals[i] & near_lane_slot[LANES*s + i])
-                                 | (far_refusals[i] & far_lane_slot[LANES*s + i]);
             end
             young_clear[s] = near_new_valid & (near_new_slot == s[3:0]);
         end
+    end
+
+    // Register the slots with a refused lane as the refusals arrive
+    // The next pass pick waits for these slots, so they are formed from the
+    // refusal ports and the next issued lanes of each slot. A closed gate
+    // leaves no issued lane, so the ports are taken whether the gates open or not.
+    reg [SLOTS-1:0] refused_slots_next;
+
+    always @* begin : refused_slot_next
+        integer i;
+        integer s;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            refused_slots_next[s] = 1'b0;
+            for (i = 0; i < LANES; i = i + 1)
+                refused_slots_next[s] = refused_slots_next[s]
+                                      | (near_ret_refused[i] & near_lane_slot_next[LANES*s + i])
+                                      | (far_ret_refused[i] & far_lane_slot_next[LANES*s + i]);
+        end
+    end
+
+    always @(posedge clk) begin
+        refused_slots <= refused_slots_next;
     end
 
     // Banks of the refused lanes
@@ -180,12 +200,15 @@ module lds_merge #(
     end
 
     // Return register
+    // The gate opens whenever the head slot is valid, which covers every
+    // release. Loads without a release are never seen, because the return
+    // data leave masked by the valid register.
     wire ret_gclk;
 
     lds_clock_gate ret_gate (
         .clk(clk),
-        .enable(release_head),
-        .rst_n(rst_n),
+        .enable(head_valid),
+        .rst_n(~gate_reset),
         .scan_en(scan_en),
         .gclk(ret_gclk)
     );

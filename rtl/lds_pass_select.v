@@ -34,6 +34,7 @@ module lds_pass_select #(
     output reg  [LANES-1:0]         new_head,
     output reg  [31:0]              new_left_banks,
     output wire                     old_any,
+    output wire                     old_rest,
 
     // banks of the pass, and its atomic SRAMs on even and odd rows
     output reg  [31:0]              pass_banks,
@@ -105,19 +106,25 @@ module lds_pass_select #(
     end
 
     // Issue old lanes to open banks
+    reg [LANES-1:0] old_closed;
+
     always @* begin : old_issue
         integer i;
         reg [4:0] bank;
-        reg closed;
         for (i = 0; i < LANES; i = i + 1) begin
             bank = old_bank[5*i +: 5];
-            closed = old_row[9*i] ? closed_odd[bank] : closed_even[bank];
-            old_hit[i] = old_first[i] & ~closed;
+            old_closed[i] = old_row[9*i] ? closed_odd[bank] : closed_even[bank];
+            old_hit[i] = old_first[i] & ~old_closed[i];
             old_head[i] = ~in_flight[bank];
         end
     end
 
     assign old_any = |old_hit;
+
+    // Say whether a pending old lane stays behind. This is formed from the
+    // first lanes and the closed banks rather than from the hits, whose
+    // fanout to the lane bus would delay the old beat's gate.
+    assign old_rest = |(old_pending & ~old_first) | |(old_pending & old_closed);
 
     // Issue new lanes behind every older pending lane of the same bank. The
     // new beat's banks are compared with the old beat's lanes directly, and
