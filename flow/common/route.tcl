@@ -29,7 +29,7 @@ proc route_find {kind name} {
     return $object
 }
 
-# Route in rounds of 24 iterations, and return the markers left
+# Route in rounds of 24 iterations (ROUTE_ITERATIONS), and return the markers left
 # A marker that the router cannot clear in its first rounds can hold each later round for ten minutes or
 # more, so each round stops after 24 iterations. The nets at any marker left then lose their wires, and a
 # cell at a marker moves two microns west with its nets rerouted globally, before the next round. A flop's
@@ -37,7 +37,7 @@ proc route_find {kind name} {
 proc route_rounds {stage {mending 2} {first 1}} {
     set report $::reports/${stage}_drc.rpt
     set route [list detailed_route -output_drc $report -output_maze $::build/logs/${stage}_maze.log \
-        -droute_end_iter 24 -verbose 1]
+        -droute_end_iter [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 24}] -verbose 1]
     if {$first} {
         {*}$route
         step_time detailed_route

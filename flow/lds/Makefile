@@ -47,11 +47,14 @@ export UPPER_ADJUSTMENT
 
 # Overflow iterations of the global route; whether a route that ends with overflow, or a detailed route
 # that ends with DRC markers, goes on (1) or stops the stage (0)
+# Layers of the clock nets' routes
+CLOCK_LAYERS         ?= M2-M7
 GRT_ITERATIONS       ?= 30
 GRT_REPAIR_ROUNDS    ?= 2
 GRT_ALLOW_CONGESTION ?= 0
 ROUTE_ALLOW_MARKERS  ?= 0
-export GRT_ITERATIONS GRT_REPAIR_ROUNDS GRT_ALLOW_CONGESTION ROUTE_ALLOW_MARKERS
+ROUTE_ITERATIONS     ?= 24
+export ROUTE_ITERATIONS CLOCK_LAYERS GRT_ITERATIONS GRT_REPAIR_ROUNDS GRT_ALLOW_CONGESTION ROUTE_ALLOW_MARKERS
 export SETUP_REPAIR_TNS
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/lds/base

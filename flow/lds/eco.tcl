@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc_strict $func_sdc
 set_kit_parasitics
 set_dont_use $kit_dont_use
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 step_time read
 

@@ -14,7 +14,7 @@ step_time read
 # Route signals and clocks on M2 to M7
 # M8 and M9 carry the supply mesh. M6 and M7 cross the slices, whose abstract leaves them free but for the
 # supply pins.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 $::env(UPPER_ADJUSTMENT)
 pin_access

@@ -14,7 +14,7 @@ step_time read
 
 # Route
 source $::env(COMMON)/route.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 # A first pass (ROUTE_ALLOW_MARKERS=1) skips the mending rounds and takes its markers on to sign-off's DRC
 set mending [expr {$::env(ROUTE_ALLOW_MARKERS) ? 0 : 2}]
 set marker_count [route_rounds 6_2_route $mending [expr {!$resume}]]

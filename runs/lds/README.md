@@ -156,6 +156,42 @@ placer put them. Neither the second change nor the pin move was merged.
 
 ![Placement P3 after the clock tree and hold repair, shaded by density](lds_cts.png)
 
+## Placement P4 and its tree: delay cells for hold (004a780, RTL 506c5ce)
+
+P4 is the front-end RTL of 506c5ce on the flow of 004a780, four threads, with
+the slice views of the layout built with the 25% transition margin (the same
+abstract as before). Three flow changes were new: the kit's delay cells
+HB1xp67 to HB4xp67 (L and R) are allowed in hold repair, the ready and
+return-valid pins sit at the south end of their edges, and each of their
+`rst_n` gates is moved with its output buffer to the pin after port buffering.
+
+| Stage | Result |
+|---|---|
+| Placement with setup repair (1,734 s) | -125.0 ps, TNS -15,642.4 ps over 555 endpoints |
+| Worst placed paths | `rst_n` to `b_req_ready`, `b_ret_valid`, `a_req_ready`, `a_ret_valid` (-125.0 to -115.2 ps, 396 to 413 um of wire); `rst_q` to the beat buffer's `done_n` and `valid_n` in `u_fe_a` (-89.1 ps); `old_pending` to `far_any_q` in `u_fe_b` (-88.1 ps, 536 um) |
+| Scan stitching (444 s) | as P3 |
+| Clock tree | top registers at 601.0 ps mean, 670.0 ps max (slow) and 328.9 ps mean (fast); slices' registers at 576.2 to 618.8 ps (slow) and 315.3 to 331.1 ps (fast) |
+| Before repair | setup -271.1 ps, hold -115.5 ps (slow) and -111.4 ps (fast) |
+| Hold repair with the delay cells (2,138 s) | 7,929 hold cells, 805.4 of 12,059.7 um2, 6.7% of cell area (P3: 13,287 BUFx2, 8.0%); hold left at +7.0 ps (slow) and -7.5 ps (fast), against -10.0 and -34.7 ps on P3 |
+| After the tree | setup -301.0 ps (clock-gate enables); SLVT 7.7% of cells; 34 electrical violations; 78,189 cells |
+
+Before P4 the same hold repair was tried on P3's saved tree alone: 8,024 cells
+(7,778 HB4xp67_R), 811.8 um2, hold met at +10.0 ps at both corners, in 1,576 s
+on four threads.
+
+On P3's tree, 80% of the hold buffers' area (776 of 968.6 um2, 10,646 cells)
+sat on QN to SI links of the scan chains: neighbouring flops under different
+clock gates were clocked up to 166 ps apart at the fast corner (for example
+`slot[6].lane[3]` at 377.5 ps against `slot[8].lane[3]` at 551.4 ps, whose
+gate is fed through three buffers that the tree's net repair added). Ordering
+each chain by clock gate was estimated from P3's placement and dropped: the
+gates' flops spread over the strips, and the sum of each gate group's extent
+within a chain's strip is about 3,000 um against the strip's 198 um.
+
+The moved gates did not shorten the `rst_n` paths, because the gates stayed on
+`rst_n`'s fanout tree, whose buffers sit near the middle of the die. Each
+side's two gates now get a branch of their own from the port (1af9705).
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |

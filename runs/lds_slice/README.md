@@ -57,6 +57,41 @@ no longer had a miss under it, which is removed. Setup slack is +13.9 ps, hold
 simulation (24 runs) and equivalence pass. Its 17 figures stand in
 `runs/signoff.csv`.
 
+## Transition margin of 25% (cbac7b4, run slice_s6)
+
+The layout of bb91c27 was taken up again from its clock tree (`5_cts.odb`, slice
+RTL and flow unchanged up to that stage) with the global-route repair's
+transition and capacitance margin raised from 10% to 25%, on four threads.
+
+| Stage | Time | Setup, slow | Hold, fast | Area |
+|---|---|---|---|---|
+| Global route, 3 repair rounds | 663 s | +19.4 ps | +15.0 ps | 5,056 um2, 57% |
+| Detailed route | 2,727 s | | | 0 markers, no mending round |
+| Final, extracted | 198 s | +13.0 ps | +13.7 ps | 0 electrical violations |
+
+The abstract is the same as bb91c27's, byte for byte, so the top's floorplan and
+pin access stand. The wider margin cost the SRAM write paths some setup: the
+repair ended at +19.4 ps against its 30 ps target, and detailed routing took
+6.4 ps more.
+
+`signoff run signoff/lds_slice.toml --record` of this layout (run `slice_s6b`,
+started at b419383; the front end's RTL changed in the working tree during the
+run, the slice's did not) gave SIGNOFF PASS with 27 checks passed: setup
++13.1 ps, hold +13.7 ps, no pin over the transition limit, drop 0.63%
+(4.43 mV), DRC (12,231 markers in 12 rules that stock blocks break too, on 36
+of 100 windows, not judged), LVS, equivalence, gate simulation (24 runs),
+mutants 100% and 90% (survivors 97 and 104 in the write buffer's age bit, as
+before). Its 17 figures stand in `runs/signoff.csv`. The pictures are of this
+layout.
+
+A `make -C flow/lds_slice record` after a change to the shared flow scripts
+rebuilt the slice's stages from the floorplan through global routing before it
+was stopped. The signed-off files (final database, GDS, netlist, SPEF and views)
+were not touched, and the earlier stages' databases were restored from the
+copies they were taken from; the global-route database and the logs of this
+run's global and detailed routing were lost, so the figures above for those two
+stages come from the run's output as it was read at the time.
+
 ## Sign-off
 
 | Check | Result |
