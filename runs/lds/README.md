@@ -192,6 +192,45 @@ The moved gates did not shorten the `rst_n` paths, because the gates stayed on
 `rst_n`'s fanout tree, whose buffers sit near the middle of the die. Each
 side's two gates now get a branch of their own from the port (1af9705).
 
+## Placement P5: registered clock-gate enables (RTL 9d0a602, flow 22bc2dc)
+
+P5 is the front end with every clock-gate enable registered a cycle ahead,
+on the flow with the reset branches of the ready and return-valid gates, four
+threads.
+
+| Stage | Result |
+|---|---|
+| Placement with setup repair (1,922 s) | -78.7 ps, TNS -35,690.0 ps over 1,108 endpoints; hold met (ideal clocks) |
+| Worst placed paths | `old_pending` through the old beat's load decision to its fields (`old_same_word`, `old_row`, `old_same_bank`) in `u_fe_b`, -78.7 to -77.1 ps, 25 levels, 585 to 604 um of wire |
+| `rst_n` port paths | not among the 30 worst endpoints (P4: -125.0 ps) |
+
+## Global route of P3
+
+The global route of P3's tree (`make -C flow/lds route` with
+`GRT_ITERATIONS=12 GRT_ALLOW_CONGESTION=1 GRT_REPAIR_ROUNDS=0`, eight threads
+for pin access) took 986 s of pin access and 2,969 s of routing, and ended with
+612 of overflow, most of it in the corridor between the slice rows (y 94 to
+106 um) at the spine's east side:
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              843552        341879           40.53%             1 /  0 / 16
+    M4              865537        291282           33.65%             1 /  0 / 30
+    M5              832699        295938           35.54%             0 /  3 / 122
+    M6             2607111        758688           29.10%             1 /  0 / 24
+    M7             2679003        461073           17.21%             0 /  3 / 413
+    Total          8966679       2621537           29.24%             3 /  7 / 612
+
+Timing on the routes read -358.7 ps of setup and -265.5 ps (slow) and
+-262.2 ps (fast) of hold, with 2,841 electrical violations. Hold was met after
+the tree on the placement's estimates. On the routes the net of the tree's
+balancing buffer `delaybuf_11_clk` alone takes 205.7 ps at the fast corner,
+and the gated branch of `u_xbar_ab/ret_gate` arrives at 670.9 ps against
+365.8 ps for its scan neighbour (`6_1_grt_hold.rpt`): the tree was built with
+M5's resistance, and the router took such nets over long paths on any layer
+from M2 up. An earlier run with two repair rounds after the route sat in the
+first round's `repair_design` for 55 minutes and was stopped; the stage now
+allows the rounds to be left out.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
