@@ -86,7 +86,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +13.1 ps (M3 pins, 25% transition margin); +31.6 ps on the earlier layout | `slice_s6b` (SIGNOFF PASS) at b419383; `slice_full2` (SIGNOFF PASS), layout of 6e51fdb |
 | Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +13.7 ps (M3 pins); +12.4 ps earlier | `slice_s6b`; `slice_full2` |
 | Clock, top, setup at SS | placed WNS no worse than -45 ps | -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
-| Hold at FF, top | 0 | +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2) and -7.5 ps (P4, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps | top placements P3 and P4 |
+| Hold at FF, top | 0 | +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | top placements P3, P4 and P5 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) (M3 pins); 0.59% earlier | `slice_s6b`; `slice_full2` |
 | Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `slice_s6b` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
@@ -99,8 +99,8 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Outline | about twice as wide as tall | 526.176 x 199.800 um, 2.63 | top floorplan P2, b8ede6a |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
 | Global route, top | no overflow before detailed routing | 612 (M7 413, M5 122) after 12 overflow iterations in 49 minutes; 7,900 in the estimate c7 | top P3's global route (`runs/lds/README.md`) |
-| SLVT share | at most 28% of cells per level | slice 18.64%; top 7.7% after its tree (P4, not routed) | `scripts/cell_mix.tcl` on the routed slice of `slice_s6b`; top tree on P4 |
-| Hold buffers | under 8% of cell area per level | slice 7.49%; top 6.7% after its tree (P4: 7,929 delay cells, hold left at -7.5 ps), 7.99% on P3 with BUFx2 | `scripts/cell_mix.tcl` on the routed slice of `slice_s6b`; top trees on P4 and P3 |
+| SLVT share | at most 28% of cells per level | slice 18.64%; top 6.6% after its tree (P5b, not routed) | `scripts/cell_mix.tcl` on the routed slice of `slice_s6b`; top tree on P5b |
+| Hold buffers | under 8% of cell area per level | slice 7.49%; top 6.3% after its tree (P5b: 7,611 delay cells, hold met), 6.7% on P4, 7.99% on P3 with BUFx2 | `scripts/cell_mix.tcl` on the routed slice of `slice_s6b`; top trees on P5b, P4 and P3 |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_s6b` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
 | Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 of 734 or 735, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on run 7's stitched top |
@@ -150,15 +150,19 @@ Open (each miss stands in `signoff/pending`):
   `u_fe_b` at -78.7 ps (25 levels, 592 um of wire); the `rst_n` port paths,
   which read -125.0 ps on P4 with their gates on `rst_n`'s fanout tree, are no
   longer among the worst with a reset branch of their own. After the clock tree
-  the clock-gate enables set the timing on P3 and P4 (-290.1 and -301.0 ps);
-  P5 registers them (`runs/lds/README.md`).
+  the clock-gate enables set the timing on P3 and P4 (-290.1 and -301.0 ps).
+  With them registered, P5's tree ends at -179.1 ps once hold repair keeps
+  setup (cab07bd), on paths inside `u_fe_a` into the registered enable
+  `pass_open`, `stall_n` and the lane data, with hold met (+11.8 / +3.3 ps)
+  by 7,611 delay cells (6.3% of cell area) (`runs/lds/README.md`).
 - The top has no clean route. P3's global route (12 overflow iterations, 49
   minutes) ends with 612 of overflow, and its hold reads -262.2 ps on the
   routes, because clock nets of the tree's balancing buffers take long global
   routes (205.7 ps on one buffer's net). Its first detailed route is capped at
-  one iteration so that a GDS and a sign-off run can follow; it goes on with its
-  markers. A global route with the clock nets on M5 to M7 is being measured on
-  P4. Its outline is 2.63 times as wide as tall.
+  one optimization pass so that a GDS and a sign-off run can follow; it goes on
+  with its markers. A global route of P4 with the clock nets held to M5 to M7
+  read -120.3 ps of hold on the routes (595 of overflow). Its outline is 2.63
+  times as wide as tall.
 - Flat timing, the top/slice clock comparison on a routed top, and the top's
   sign-off wait for a routed top.
 - Three mutant survivors of the top's draw at 22bc2dc (30, 96 and 100) change

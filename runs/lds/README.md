@@ -203,6 +203,10 @@ threads.
 | Placement with setup repair (1,922 s) | -78.7 ps, TNS -35,690.0 ps over 1,108 endpoints; hold met (ideal clocks) |
 | Worst placed paths | `old_pending` through the old beat's load decision to its fields (`old_same_word`, `old_row`, `old_same_bank`) in `u_fe_b`, -78.7 to -77.1 ps, 25 levels, 585 to 604 um of wire |
 | `rst_n` port paths | not among the 30 worst endpoints (P4: -125.0 ps) |
+| Clock tree | top registers at 615.9 ps mean, 724.5 ps max (slow); setup -174.1 ps and hold -161.9 / -118.4 ps before repair |
+| Hold repair, setup violations allowed (1,927 s) | 7,591 delay cells, 6.3% of cell area; hold +11.8 ps (slow) and +3.3 ps (fast); setup -288.4 ps, because a delay cell at the `rst_n` port (135.7 ps at the slow corner) and others in the input register's load sat on setup-critical paths |
+| Hold repair keeping setup (P5b, cab07bd) | 7,611 delay cells, 6.3%; hold +11.8 and +3.3 ps; setup -179.1 ps; SLVT 6.6% of cells; 109 electrical violations |
+| Worst paths after the tree (P5b) | inside `u_fe_a`: `in_addr` to the registered enable `pass_open`, `stall_n` to `lane_data_n`, `in_addr` to `stall_n` and `atomic_even_n`, -179.1 to -167.3 ps, 20 to 25 levels |
 
 ## Global route of P3
 
@@ -230,6 +234,16 @@ M5's resistance, and the router took such nets over long paths on any layer
 from M2 up. An earlier run with two repair rounds after the route sat in the
 first round's `repair_design` for 55 minutes and was stopped; the stage now
 allows the rounds to be left out.
+
+## Clock nets on M5 to M7 at global routing (P4)
+
+P4's tree was routed globally with the clock nets held to M5 to M7
+(`CLOCK_LAYERS=M5-M7`, three threads, no repair rounds): 1,593 s of pin access,
+2,736 s of routing, 595 of overflow (M7 271, M6 210, M5 78). Hold on the routes
+read -169.2 ps (slow) and -120.3 ps (fast), against -7.5 ps after the tree, and
+setup -408.0 ps (-301.0 ps after the tree). The worst hold path's capture clock
+passes a leaf buffer at 110.7 ps. P3's route on M2 to M7 had read -262.2 ps;
+the two placements differ, so the comparison is indicative only.
 
 ## Runs at 6 lanes, first floorplan
 
