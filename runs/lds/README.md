@@ -235,6 +235,29 @@ from M2 up. An earlier run with two repair rounds after the route sat in the
 first round's `repair_design` for 55 minutes and was stopped; the stage now
 allows the rounds to be left out.
 
+## First detailed route of P3
+
+P3's global route was taken through detailed routing capped for a first pass
+(`ROUTE_ITERATIONS=1 ROUTE_ALLOW_MARKERS=1`, eight threads; the router ran its
+initial pass and one optimization pass, 5,199 s in all, 13.6 GB). It left
+16,231 markers, written on with the database:
+
+| Type | Markers |
+|---|---|
+| End-of-line keep-out (Lef58EolKeepOut) | 8,020 |
+| Short | 2,878 |
+| End-of-line spacing | 1,892 |
+| Metal spacing | 1,865 |
+| Cut spacing table | 1,041 |
+| Recheck, cut short, corner spacing | 535 |
+
+By layer, M2 holds 7,300 of them, M3 2,606, M4 2,170, M7 1,549. By position,
+5,491 lie in the west strip (x under 50 um) and 4,060 in the east strip (x over
+500 um), where the front ends stand at 66% utilization, and 2,869 between x 300
+and 350 um, in the corridor east of the spine, where global routing had
+overflowed. The initial pass ended with 42,725 markers and the optimization
+pass took them to 16,231.
+
 ## Clock nets on M5 to M7 at global routing (P4)
 
 P4's tree was routed globally with the clock nets held to M5 to M7
