@@ -13,11 +13,12 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 The design is not signed off. The slice is signed off (SIGNOFF PASS, run
 `slice_s6b`): its layout with every pin on M3 was routed again with a 25%
 transition margin at global routing, which mends the 5 pins that failed
-`slice_m3`. The top's front end now times every clock-gate enable a cycle
-ahead (9d0a602). The top's placement P3 (RTL b8ede6a) is globally routed with
-612 of overflow and is taken through a first detailed route; placement P4
-(RTL 506c5ce) runs through its clock tree with the kit's delay cells for hold.
-No top database is routed clean, and the top has no sign-off run.
+`slice_m3`. The top has its first routed layout and GDS: placement P3 (RTL
+b8ede6a) was routed with the detailed router capped at two passes, leaving
+16,231 markers, with setup at -409.4 ps and hold at -283.2 ps on the extracted
+routes, and a first sign-off run covered part of its checks (`lds_p3_first`).
+The front end now times every clock-gate enable a cycle ahead (9d0a602), and
+its placement P5 reaches -179.1 ps after the clock tree with hold met.
 
 ## Documents
 
@@ -155,7 +156,10 @@ Open (each miss stands in `signoff/pending`):
   setup (cab07bd), on paths inside `u_fe_a` into the registered enable
   `pass_open`, `stall_n` and the lane data, with hold met (+11.8 / +3.3 ps)
   by 7,611 delay cells (6.3% of cell area) (`runs/lds/README.md`).
-- The top has no clean route. P3's global route (12 overflow iterations, 49
+- The top has no clean route. P3's first detailed route (two passes) left
+  16,231 markers, most on M2 in the front ends' strips, and its extracted
+  setup and hold read -409.4 and -283.2 ps, since nothing was repaired after
+  the tree on it. P3's global route (12 overflow iterations, 49
   minutes) ends with 612 of overflow, and its hold reads -262.2 ps on the
   routes, because clock nets of the tree's balancing buffers take long global
   routes (205.7 ps on one buffer's net). Its first detailed route is capped at
@@ -163,8 +167,11 @@ Open (each miss stands in `signoff/pending`):
   with its markers. A global route of P4 with the clock nets held to M5 to M7
   read -120.3 ps of hold on the routes (595 of overflow). Its outline is 2.63
   times as wide as tall.
-- Flat timing, the top/slice clock comparison on a routed top, and the top's
-  sign-off wait for a routed top.
+- Flat timing, the top/slice clock comparison on routes, the ECO on the routed
+  top and the rest of the top's sign-off (DRC, LVS, equivalence, gate
+  simulation, drop, power) wait for a routed layout of the current RTL. The
+  partial run `lds_p3_first` leaves `structure` open on constant outputs and
+  unread inputs that are not yet listed under `[[allow]]`.
 - Three mutant survivors of the top's draw at 22bc2dc (30, 96 and 100) change
   nothing the specification defines, but the tool's proof does not settle them.
 - The claim-tie check bounds the near core's wait at 24 cycles where the RTL

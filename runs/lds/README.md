@@ -258,6 +258,20 @@ and 350 um, in the corridor east of the spine, where global routing had
 overflowed. The initial pass ended with 42,725 markers and the optimization
 pass took them to 16,231.
 
+Fill (295 s), the final stage (776 s, 385 s of it extraction) and the GDS with
+the slice's merged in (52 s, 227 MB) followed. On the extracted routes setup
+reads -409.4 ps (slow) and hold -283.2 ps (slow) and -234.2 ps (fast) in the
+functional mode, with 6,198 electrical violations; shift mode reads +729.3 ps
+of setup and the same hold. No repair ran after the tree on this database.
+
+![The first routed top (P3), shaded by placement density](lds_routed.png)
+
+`signoff run signoff/lds.toml --only size,structure,placement,macros,grid,routing,parasitics,slack,corners,electrical,clocks`
+on this layout (run `lds_p3_first`) passed size, placement, grid and macros;
+structure is open on 28 constant outputs (unused `reg_rdata` bits) and 41
+unread inputs (`a_req_wave` and `b_req_wave`, which the interface leaves
+unread, and others), none listed under `[[allow]]` yet.
+
 ## Clock nets on M5 to M7 at global routing (P4)
 
 P4's tree was routed globally with the clock nets held to M5 to M7
