@@ -69,7 +69,7 @@ steps side by side on fixed cores and prints a summary line:
 | `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
 | `make -C flow/lds_slice eco`, `make -C flow/lds eco` | Transition and hold ECO on the routed database (`6_4_eco.odb`), not yet read by the final stage |
 | `make place` | Top through placement on the placed slice's views |
-| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS |
+| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS; `GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1` let a first pass go on with overflow and markers, `ROUTE_ITERATIONS`, `GRT_ITERATIONS`, `GRT_REPAIR_ROUNDS` and `CLOCK_LAYERS` set the routing stages |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
