@@ -270,7 +270,15 @@ of setup and the same hold. No repair ran after the tree on this database.
 on this layout (run `lds_p3_first`) passed size, placement, grid and macros;
 structure is open on 28 constant outputs (unused `reg_rdata` bits) and 41
 unread inputs (`a_req_wave` and `b_req_wave`, which the interface leaves
-unread, and others), none listed under `[[allow]]` yet.
+unread, and others), none listed under `[[allow]]` yet. Parasitics and
+corners pass. Electrical is open on 6,198 pins over the slew limit at the slow
+corner, the worst the clock pins of the slices `u_slice_b1` and `u_slice_b3`
+at 562.5 and 518.2 ps: the top's routes to half B's slice clock pins are far
+longer than the tree assumed. Slack is open: setup -409.4 ps at the slow corner
+(`u_slice_b1/idle` to `u_fe_b/ready_q`, launched by that late slice clock),
+`rst_n` to `b_req_ready` -159.8 ps, and hold -283.2 ps (slow) and -234.2 ps
+(fast), the worst a QN to SI link from `u_xbar_ba` to `u_xbar_ab`, with 4,210
+of 28,429 endpoints missing at the fast corner.
 
 ## Clock nets on M5 to M7 at global routing (P4)
 
