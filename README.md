@@ -189,7 +189,9 @@ figures stand in `runs/signoff.csv`; the earlier layout's figures (6e51fdb,
 `slice_full2` at e9fe132) are given beside them. The top's figures come from
 placements P3 (RTL b8ede6a, eight threads), P4 (RTL 506c5ce, flow 004a780) and
 P5 (RTL 9d0a602, flow 22bc2dc), four threads each, on the routed slice's views,
-recorded in `runs/lds/README.md`. The testbench figures come from `signoff run
+recorded in `runs/lds/README.md`; the routed top's figures come from P3's
+first detailed route, its final stage and the partial sign-off run
+`lds_p3_first` at 61a6c9e. The testbench figures come from `signoff run
 signoff/lds.toml --only lock,design,bench` at e9fe132, and the same run at
 9d0a602's tree (`bench_fe4`) gave the same figures; the top's mutant and
 coverage figures come from CI on a clean clone of 22bc2dc.
