@@ -278,7 +278,8 @@ longer than the tree assumed. Slack is open: setup -409.4 ps at the slow corner
 (`u_slice_b1/idle` to `u_fe_b/ready_q`, launched by that late slice clock),
 `rst_n` to `b_req_ready` -159.8 ps, and hold -283.2 ps (slow) and -234.2 ps
 (fast), the worst a QN to SI link from `u_xbar_ba` to `u_xbar_ab`, with 4,210
-of 28,429 endpoints missing at the fast corner.
+of 28,429 endpoints missing at the fast corner. The routing and clocks groups
+had not finished after 28 minutes and the run was stopped.
 
 ## Clock nets on M5 to M7 at global routing (P4)
 
