@@ -89,3 +89,32 @@ scheme = "synchroniser"
 from = ["reg_rst_n"]
 to = ["u_mode.u_sync_reg_reset.meta"]
 reason = "register reset, a level that holds the applied mode while the reg_clk domain is in reset"
+
+# Outputs and inputs that the register map and the request interface leave unused
+[[allow]]
+what = "constant_output"
+names = [
+    "reg_rdata[3]", "reg_rdata[4]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]", "reg_rdata[8]",
+    "reg_rdata[9]", "reg_rdata[10]", "reg_rdata[11]", "reg_rdata[12]", "reg_rdata[14]", "reg_rdata[15]",
+    "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]",
+    "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
+    "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"
+]
+reason = "register read data bits that no register defines: CONFIG holds LANES (6) in [7:0] and the bank count (32) in [15:8], so bits 3 to 12 and 14 to 31 read 0 in every register"
+
+[[allow]]
+what = "unread_input"
+names = ["a_req_wave", "b_req_wave"]
+reason = "the wave ID travels with a request for the core's own bookkeeping and is not read by the block, as the port table of the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+    "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]",
+    "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+    "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+    "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+    "reg_wdata[31]"
+]
+reason = "register write data above bit 0: MODE.PAIRED is the only writable bit, and writes to the other registers are ignored"
