@@ -135,13 +135,16 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/s
 $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/setup.tcl
 	$(OPENROAD) $(FLOW_DIR)/fill.tcl 2>&1 | tee $(BUILD)/logs/6_3_fill.log
 
-# Transition and hold repair on the routed design's own parasitics
-# The final stage does not read it yet: its runs on the slice have not ended clean.
+# Transition and hold repair on the routed design's own parasitics, in place (B0)
 $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/logs/6_4_eco.log
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
-$(BUILD)/final.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
+# The final stage reads the filled design (A0), or with ECO=1 the ECO's (B0)
+ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ECO)),6_4_eco.odb,6_3_fill.odb)
+export FINAL_INPUT
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
                     $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log || { rm -f $@; exit 1; }
 	$(OPENROAD) $(FLOW_DIR)/final_shift.tcl 2>&1 | tee $(BUILD)/logs/7_final_shift.log || { rm -f $@; exit 1; }

@@ -37,6 +37,28 @@ foreach port {clk reg_clk} {
         -net_name ${port}_port
 }
 
+# Drive each slice's clock pin from a buffer of its own beside the pin
+# The tree builder hung the four slices of half B on one leaf buffer (placement P5b), whose net took 391 um
+# of global route across both slice columns and 186 ps at the fast corner. The buffer goes a row into the
+# corridor that the pin faces.
+set row_height 270
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lds_slice"} continue
+    set name [$inst getName]
+    set pin [[$inst findITerm clk] getBBox]
+    set outline [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMax] >= [$outline yMax]} {
+        set y [expr {[$outline yMax] + $row_height}]
+    } else {
+        set y [expr {[$outline yMin] - 2 * $row_height}]
+    }
+    set suffix [string map {u_slice_ {}} $name]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name slice_clock_buffer_$suffix -net_name slice_clock_$suffix
+}
+
 # Legalize the tree
 # The tree builder puts some buffers over the slices, up to half a slice's width from the nearest row, which
 # is beyond the legalizer's default reach (DPL-0036 on four clock buffers of placement P2).

@@ -32,18 +32,63 @@ report_scene_slack "routed, extracted"
 count_electrical before
 step_time extract
 
-# Record each cell's master and place
+# Record each cell's master and place, and each signal net's pins
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+step_time record
 
-# Repair slew, capacitance and hold on the routed parasitics
-# scan_en is left free, as after the tree, so that shift paths get hold repair too.
+# Repair slew, capacitance and hold in place, on an incremental global route
+# scan_en is left free, as after the tree, so that shift paths get hold repair too. Setup is kept: a delay
+# cell may not take a path's setup slack below zero.
 remove_fillers
+global_route -start_incremental
+
+# Drive each slice's clock pin from a buffer of its own beside the pin
+# The tree builder hung the four slices of half B on one leaf buffer, and on placement P5b's global routes
+# their clock pins were reached at 655 to 659 ps at the slow corner, against 405 to 439 ps in half A, with
+# 186 ps on that one net at the fast corner. The buffer goes a row into the corridor that the pin faces.
+set row_height 270
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lds_slice"} continue
+    set name [$inst getName]
+    set pin [[$inst findITerm clk] getBBox]
+    set outline [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMax] >= [$outline yMax]} {
+        set y [expr {[$outline yMax] + $row_height}]
+    } else {
+        set y [expr {[$outline yMin] - 2 * $row_height}]
+    }
+    set suffix [string map {u_slice_ {}} $name]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name slice_clock_buffer_$suffix -net_name slice_clock_$suffix
+    puts "eco: clock buffer for $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2
+# Hold repair that reaches its cell limit (RSZ-0060) keeps what it inserted, and the report below shows the
+# misses left.
+if {[catch {repair_hold_with_delay_cells -hold_margin 5 -setup_margin 0 -max_buffer_percent 10} message]} {
+    set_dont_use $kit_hold_cells
+    puts "eco: hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells only
@@ -56,50 +101,53 @@ foreach inst [$block getInsts] {
         lappend fixed $inst
     }
 }
-detailed_placement -max_displacement {1000 200}
+detailed_placement -max_displacement {200 40}
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
 check_legal
 
-# Clear the wires of every signal net
-# The detailed router routes every net that has guides, and routed around the old wires it stood at 776,000
-# violations after its first iteration, while a routed net without guides broke its connectivity check.
-# The whole design is therefore routed again on the repaired placement.
+# Clear the wires of the nets that the repair touched
+# A net is touched when its pins changed or a cell on it is new, resized or moved. The other nets keep their
+# wires, and the detailed router routes only the cleared ones.
+set dirty [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne \
-            [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed
-    }
-}
-set cleared 0
-if {$changed} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set dirty [$net getName] $net
         }
     }
 }
-puts "eco: $changed cells new, resized or moved, wires of $cleared nets cleared"
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
+}
+set cleared 0
+dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets touched, wires of $cleared cleared"
+# The routed design keeps the overflow of its global route, so the incremental route gets few overflow
+# iterations: on P3 it had not ended after 40 minutes with the default count.
+global_route -end_incremental -congestion_iterations 3 -allow_congestion \
+    -congestion_report_file $reports/6_4_eco_congestion.rpt
 step_time repair
 
-# Route globally again, as the global route stage does
-# An incremental global route stopped at congestion (GRT-0232) once 81 buffers had gone in, and every net
-# is routed again anyway.
-if {$changed} {
-    set_global_routing_layer_adjustment M2-M5 0.25
-    set_global_routing_layer_adjustment M6-M7 $::env(UPPER_ADJUSTMENT)
-    pin_access
-    global_route -congestion_iterations 30 -verbose
-    step_time global_route
-}
-
-# Route, where anything changed
+# Route the cleared nets
 source $::env(COMMON)/route.tcl
-set marker_count [expr {$changed ? [route_rounds 6_4_eco] : 0}]
+set marker_count [expr {$changed ? [route_rounds 6_4_eco 0] : 0}]
 
 # Fill the rows again
 set fillers {}
@@ -113,10 +161,15 @@ check_supplies {VDD VSS}
 step_time fill
 
 # Check the routes and time the result
+# ROUTE_ALLOW_MARKERS=1 lets a first pass, whose routed database already holds markers, go on to sign-off.
 puts "eco: $marker_count DRC markers"
-if {![design_is_routed] || $marker_count} {
+if {![design_is_routed]} {
     write_db $build/6_4_eco_failed.odb
-    error "the ECO's routing left $marker_count DRC markers or unrouted nets"
+    error "the ECO's routing left unrouted nets"
+}
+if {$marker_count && !$::env(ROUTE_ALLOW_MARKERS)} {
+    write_db $build/6_4_eco_failed.odb
+    error "the ECO's routing left $marker_count DRC markers"
 }
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_4_eco_after.spef
@@ -125,6 +178,7 @@ foreach corner {slow fast} {
 }
 report_scene_slack "after the ECO, extracted"
 report_design_area
+report_cell_mix
 count_electrical after
 
 write_db $build/6_4_eco.odb

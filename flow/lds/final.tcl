@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/paths.tcl
 
 read_views {slow fast}
-read_db [require_file $build/6_3_fill.odb]
+read_db [require_file $build/$::env(FINAL_INPUT)]
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
 set_kit_parasitics

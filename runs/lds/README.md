@@ -291,6 +291,46 @@ setup -408.0 ps (-301.0 ps after the tree). The worst hold path's capture clock
 passes a leaf buffer at 110.7 ps. P3's route on M2 to M7 had read -262.2 ps;
 the two placements differ, so the comparison is indicative only.
 
+## Global route of P5b (RTL 9d0a602, flow 22bc2dc with cab07bd's tree)
+
+P5b's tree was routed globally with the clock nets on M5 to M7
+(`CLOCK_LAYERS=M5-M7 GRT_ITERATIONS=12 GRT_REPAIR_ROUNDS=0
+GRT_ALLOW_CONGESTION=1`, eight threads): 3,440 s in all, 2,570 s of it
+routing, with 521 of overflow:
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              854185        347281           40.66%             1 /  0 / 7
+    M3             1156422        484808           41.92%             0 /  1 / 4
+    M4              877515        289712           33.02%             1 /  0 / 13
+    M5              845199        298132           35.27%             1 /  2 / 55
+    M6             2619391        761116           29.06%             3 /  0 / 123
+    M7             2694081        452434           16.79%             0 /  2 / 319
+    Total          9046793       2633483           29.11%             6 /  5 / 521
+
+The overflow lies in the corridor between the slice rows east of the spine,
+as on P3, where half B's slice buses run. On the routes setup reads -467.4 ps
+and hold -115.3 ps (slow) and -136.5 ps (fast), with 3,433 electrical
+violations. The clock of half B's slices is the cause of the worst of both:
+
+| Slice clock pin, slow | After the tree | On the global routes |
+|---|---|---|
+| `u_slice_a0` to `a3` | 359.2 to 360.8 ps | 404.8 to 439.0 ps |
+| `u_slice_b0` to `b3` | 388.2 to 388.6 ps | 655.1 to 659.2 ps |
+
+The tree builder hung all four of half B's slice clock pins on one leaf buffer
+(`clkbuf_leaf_26_clk`), whose net spans the two slice columns and both rows
+(391 um of guides for a Steiner length near 135 um) and takes 186.0 ps at the
+fast corner. Half B's slices then capture the crossbar's rows late (hold
+-136.5 ps, `u_xbar_ab/far_row` into `u_slice_b3`) and launch `idle` late
+(setup -373.8 ps into `u_fe_a/ready_q`). The worst setup path,
+`u_xbar_ba/far_hit` into `u_slice_a1` (-467.4 ps, 430 um of wire), crosses the
+spine to half A. The top's registers spread from 86.3 to 919.4 ps (slow)
+against 85.3 to 724.5 ps after the tree: other clock nets took long routes too.
+The tree stage and the ECO stage now give each slice clock pin a buffer of its
+own (BUFx12) a row into the corridor that the pin faces. P5b's detailed route
+was started (its first pass left 49,666 markers, 17,064 of them end-of-line
+keep-outs on M2) but did not end, and its databases were not kept.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
