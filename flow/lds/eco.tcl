@@ -58,7 +58,7 @@ step_time record
 remove_fillers
 global_route -start_incremental
 
-# Drive each slice's clock pin from a buffer of its own beside the pin
+# Drive each slice's clock pin from a buffer of its own beside the pin, where the tree stage has not
 # The tree builder hung the four slices of half B on one leaf buffer, and on placement P5b's global routes
 # their clock pins were reached at 655 to 659 ps at the slow corner, against 405 to 439 ps in half A, with
 # 186 ps on that one net at the fast corner. The buffer goes a row into the corridor that the pin faces.
@@ -75,6 +75,11 @@ foreach inst [$block getInsts] {
         set y [expr {[$outline yMin] - 2 * $row_height}]
     }
     set suffix [string map {u_slice_ {}} $name]
+    # A layout whose tree stage gave the pin its buffer already keeps it
+    if {[$block findInst slice_clock_buffer_$suffix] ne "NULL"} {
+        puts "eco: $name already has its clock buffer"
+        continue
+    }
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name slice_clock_buffer_$suffix -net_name slice_clock_$suffix
