@@ -11,9 +11,8 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 ![Routed bank slice](runs/lds_slice/lds_slice_routed.png)
 
 The design is not signed off. The slice is signed off (SIGNOFF PASS, run
-`slice_s6b`): its layout with every pin on M3 was routed again with a 25%
-transition margin at global routing, which mends the 5 pins that failed
-`slice_m3`. The top has its first routed layout and GDS: placement P3 (RTL
+`lds_slice_rec`): its layout with every pin on M3 and a 25% transition margin
+at global routing, rebuilt from an empty build folder by the committed flow. The top has its first routed layout and GDS: placement P3 (RTL
 b8ede6a) was routed with the detailed router capped at two passes, leaving
 16,231 markers, with setup at -409.4 ps and hold at -283.2 ps on the extracted
 routes, and a first sign-off run covered part of its checks (`lds_p3_first`).
@@ -84,12 +83,12 @@ Figures come from the runs named beside them. A run named by a folder is a
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +13.1 ps (M3 pins, 25% transition margin); +31.6 ps on the earlier layout | `slice_s6b` (SIGNOFF PASS) at b419383; `slice_full2` (SIGNOFF PASS), layout of 6e51fdb |
-| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +13.7 ps (M3 pins); +12.4 ps earlier | `slice_s6b`; `slice_full2` |
+| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +10.5 ps (M3 pins, 25% transition margin); +13.1 ps on the same flow taken up at an earlier tree | `lds_slice_rec` (SIGNOFF PASS) at 682fdb9; `slice_s6b` (SIGNOFF PASS) at b419383 |
+| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +11.9 ps; +13.7 ps in `slice_s6b` | `lds_slice_rec`; `slice_s6b` |
 | Clock, top, setup at SS | placed WNS no worse than -45 ps | -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
 | Hold at FF, top | 0 | +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | top placements P3, P4 and P5 |
-| Static drop, slice share | 1% per rail | 0.63% (4.43 mV) (M3 pins); 0.59% earlier | `slice_s6b`; `slice_full2` |
-| Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `slice_s6b` |
+| Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
+| Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `lds_slice_rec` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
 | Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, e9fe132 |
 | Placed cells, whole block | nearest 178,000 over the `LANES` choices | about 193,200 at 6 lanes (234,100 at 8) | `runs/lanes.md` |
@@ -100,9 +99,9 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Outline | about twice as wide as tall | 526.176 x 199.800 um, 2.63 | top floorplan P2, b8ede6a |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
 | Global route, top | no overflow before detailed routing | 612 (M7 413, M5 122) after 12 overflow iterations in 49 minutes; 7,900 in the estimate c7 | top P3's global route (`runs/lds/README.md`) |
-| SLVT share | at most 28% of cells per level | slice 18.64%; top 6.6% after its tree (P5b, not routed) | `scripts/cell_mix.tcl` on the routed slice of `slice_s6b`; top tree on P5b |
-| Hold buffers | under 8% of cell area per level | slice 7.49%; top 6.3% after its tree (P5b: 7,611 delay cells, hold met), 6.7% on P4, 7.99% on P3 with BUFx2 | `scripts/cell_mix.tcl` on the routed slice of `slice_s6b`; top trees on P5b, P4 and P3 |
-| DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `slice_s6b` |
+| SLVT share | at most 28% of cells per level | slice 18.77%; top 6.6% after its tree (P5b, not routed) | `scripts/cell_mix.tcl` on the routed slice of `lds_slice_rec`; top tree on P5b |
+| Hold buffers | under 8% of cell area per level | slice 7.44%; top 6.3% after its tree (P5b: 7,611 delay cells, hold met), 6.7% on P4, 7.99% on P3 with BUFx2 | `scripts/cell_mix.tcl` on the routed slice of `lds_slice_rec`; top trees on P5b, P4 and P3 |
+| DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `lds_slice_rec` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
 | Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on P5's stitched top (RTL 9d0a602), 977 s |
 | Coverage | 90% of lines and branches | 100% of 829 lines and 197 branches | `--only coverage` in CI on a clean clone of 22bc2dc |
@@ -123,7 +122,8 @@ Closed:
 - Constraints for both levels and modes, with a bound on each synchronizer.
 - The slice from synthesis to GDS and views, signed off with every pin on M3:
   `signoff run signoff/lds_slice.toml --record` of the layout routed with a
-  25% transition margin gave SIGNOFF PASS with 27 checks passed (`slice_s6b`,
+  25% transition margin, rebuilt from an empty build folder, gave SIGNOFF
+  PASS with 27 checks passed (`lds_slice_rec` at 682fdb9,
   `runs/lds_slice/README.md`), and its figures stand in `runs/signoff.csv`.
 - The top's back end is scripted: scan stitching by location (15 `clk` chains,
   chain 31 for `reg_clk`, 16 slice chains through their own ports), a clock
@@ -182,11 +182,12 @@ Open (each miss stands in `signoff/pending`):
 
 ## Figures and commits
 
-The slice figures come from the layout with M3 pins routed with a 25%
-transition margin (taken up at bb91c27's clock tree with the flow of cbac7b4,
-slice RTL unchanged since 6e51fdb) and its sign-off run `slice_s6b`, whose
-figures stand in `runs/signoff.csv`; the earlier layout's figures (6e51fdb,
-`slice_full2` at e9fe132) are given beside them. The top's figures come from
+The slice figures come from the layout that `make -C flow/lds_slice all`
+builds from an empty build folder at 682fdb9 (slice RTL unchanged since
+6e51fdb, M3 pins, 25% transition margin) and its sign-off run
+`lds_slice_rec`, whose figures stand in `runs/signoff.csv`; `slice_s6b`'s
+figures, of the same flow taken up at bb91c27's clock tree, are given beside
+them. The top's figures come from
 placements P3 (RTL b8ede6a, eight threads), P4 (RTL 506c5ce, flow 004a780) and
 P5 (RTL 9d0a602, flow 22bc2dc), four threads each, on the routed slice's views,
 recorded in `runs/lds/README.md`; the routed top's figures come from P3's

@@ -92,6 +92,33 @@ copies they were taken from; the global-route database and the logs of this
 run's global and detailed routing were lost, so the figures above for those two
 stages come from the run's output as it was read at the time.
 
+## Rebuild from a clean build (run lds_slice_rec)
+
+The slice was built again from an empty build folder with the committed flow
+(`make -C flow/lds_slice all CPUS=0-7 THREADS=8`, 2,600 s of stage time in
+all, detailed routing 1,506 s), so that the top's routed run reads views of a
+layout that the repository makes. The layout is not byte for byte the one of
+`slice_s6b`, which was taken up at an earlier clock tree on four threads, but it
+comes from the same RTL and flow.
+
+| Stage | Setup, slow | Hold, fast |
+|---|---|---|
+| Clock tree, repaired | +4.5 ps | +14.2 ps |
+| Global route, 3 repair rounds | +11.2 ps | +15.0 ps |
+| Detailed route | 0 markers after its passes | |
+| Final, extracted | +11.2 ps | +11.9 ps |
+
+`signoff run signoff/lds_slice.toml --record` of this layout (run
+`lds_slice_rec`, at 682fdb9) gave SIGNOFF PASS with 27 checks passed: setup
++10.5 ps, hold +11.9 ps, no electrical violation, DRC and LVS pass (12,230
+markers in 12 rules that stock blocks break too, on 36 of 100 windows, not
+judged), equivalence, gate simulation (24 runs), mutants, coverage and drop.
+Its 17 figures replace `slice_s6b`'s in `runs/signoff.csv`, and the text files
+and the routed picture beside this record are of this layout
+(`make -C flow/lds_slice record`). `scripts/cell_mix.tcl` on its final
+database: SLVT 18.77% of 16,630 cells, hold buffers 7.44% of cell area (2,230
+buffers, 163.0 um2).
+
 ## Sign-off
 
 | Check | Result |
