@@ -69,7 +69,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 OPENROAD = taskset -c $(CPUS) /usr/bin/time -f 'time: $(notdir $@) %e s, %M kB' openroad -threads $(THREADS) -no_init -exit
 
-.PHONY: all synth views floorplan pdn place scan cts grt route eco final gds congestion images clean
+.PHONY: all synth views floorplan pdn place scan cts grt route eco final gds congestion congestion-map images clean
 all: gds images
 
 synth: $(BUILD)/1_synth.v
@@ -169,6 +169,11 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt $(SLICE)/final.gds
 # Global route of the placed design, for its overflow, slack on the routes and congestion map
 $(BUILD)/reports/4_congestion.rpt: $(BUILD)/4_place.odb $(FLOW_DIR)/congestion.tcl $(FLOW_DIR)/setup.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) $(FLOW_DIR)/congestion.tcl 2>&1 | tee $(BUILD)/logs/4_congestion.log
+
+# Picture of the global route's overflow over the slices
+congestion-map: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/congestion_map.py
+	QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) openroad -python -no_init -exit $(FLOW_DIR)/congestion_map.py \
+	  $(BUILD)/6_1_grt.odb $(BUILD)/reports/6_1_congestion.rpt $(PROJECT)/runs/lds/lds_grt_congestion.png
 
 # Pictures of the floorplan and of the global and detailed placements, shaded by density
 images: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb $(FLOW_DIR)/images.tcl

@@ -103,7 +103,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Hold buffers | under 8% of cell area per level | slice 7.44%; top 6.3% after its tree (P5b: 7,611 delay cells, hold met), 6.7% on P4, 7.99% on P3 with BUFx2 | `scripts/cell_mix.tcl` on the routed slice of `lds_slice_rec`; top trees on P5b, P4 and P3 |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `lds_slice_rec` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
-| Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on P5's stitched top (RTL 9d0a602), 977 s |
+| Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on P6's stitched top (RTL 9d0a602, flow 682fdb9), 673 s; P5's earlier |
 | Coverage | 90% of lines and branches | 100% of 829 lines and 197 branches | `--only coverage` in CI on a clean clone of 22bc2dc |
 | Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full2` |
 | Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%, one proved equivalent) and 18 of 20 (90%); survivors 30 and 100 add an SRAM read whose word nothing uses, and 96 holds the old beat's gate open, whose flops still load only by their exact enable at D, so none changes what the specification defines; 27 and 108 of earlier draws are killed by checks of ebf3a4d and 8bec8a8 | `--only mutants` in CI on a clean clone of 22bc2dc |

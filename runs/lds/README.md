@@ -331,6 +331,60 @@ own (BUFx12) a row into the corridor that the pin faces. P5b's detailed route
 was started (its first pass left 49,666 markers, 17,064 of them end-of-line
 keep-outs on M2) but did not end, and its databases were not kept.
 
+## Run P6: the top from an empty build folder through routing (RTL 9d0a602, flow 682fdb9)
+
+P6 is the whole top built again from an empty build folder on the slice of
+`lds_slice_rec`, eight threads on cores 0 to 7: placement with setup repair
+(`SETUP_REPAIR_TNS=20`), then the tree and routing stages with setup repair
+left out (`SETUP_REPAIR_TNS=0 CLOCK_LAYERS=M5-M7 GRT_ITERATIONS=12
+GRT_REPAIR_ROUNDS=0 GRT_ALLOW_CONGESTION=1 ROUTE_ITERATIONS=1
+ROUTE_ALLOW_MARKERS=1`). The tree stage is the first to give each slice clock
+pin a BUFx12 of its own.
+
+| Stage | Time | Result |
+|---|---|---|
+| Placement, setup repair 891 s | 1,374 s | -867.2 -> -74.7 ps, TNS -32,887.5 ps over 1,079 endpoints; hold +12.9 ps (fast, ideal clocks); strips 66.8% and 66.6% |
+| Scan stitching | | 15 `clk` chains, chain 31 for `reg_clk` (13 flops), 16 slice chains of 936 flops |
+| Scan shift, `scripts/scan_shift.sh lds` on `4_1_scan.odb` | 673 s | 32 of 32 chains shift as traced |
+| Clock tree | 1,440 s | 1,576 tree buffers over 12,304 sinks; top registers 85.3 to 702.0 ps, mean 610.3 ps (slow); slice registers 572.4 to 644.5 ps (slow) and 308.6 to 338.3 ps (fast, top mean 332.1 ps) |
+| Before hold repair | | setup -195.2 ps, hold -140.6 ps (slow) and -109.1 ps (fast) |
+| Hold repair, setup kept | | 7,306 delay cells (7,901 hold cells in all, 796.0 um2, 6.5% of cell area); hold left at -3.7 ps (slow) and -36.2 ps (fast), all on scan links into SI (RSZ-0064); setup -201.4 ps; SLVT 6.5% of cells; 71 electrical violations; 80,417 cells, 12,292.0 um2 |
+| Global route | 3,635 s (554 s pin access, 2,761 s routing) | overflow 487 (M7 210, M6 205, M5 53); setup -391.2 ps, hold -112.8 ps (slow) and -122.4 ps (fast); 3,490 electrical violations |
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              854243        346138           40.52%             1 /  0 / 8
+    M3             1156422        484428           41.89%             0 /  1 / 2
+    M4              877515        290613           33.12%             1 /  0 / 9
+    M5              845199        300720           35.58%             1 /  2 / 53
+    M6             2619391        761159           29.06%             3 /  0 / 205
+    M7             2694081        451487           16.76%             1 /  2 / 210
+    Total          9046851       2634545           29.12%             7 /  5 / 487
+
+The slice clock buffers did what P5b's global route called for: on P6's
+global routes the slice clock pins are reached at 448.7 to 462.0 ps in half A
+and 470.8 to 521.3 ps in half B (slow), against 404.8 to 439.0 and 655.1 to
+659.2 ps on P5b; with the slices' 214.7 ps inside, their registers sit at
+663.4 to 736.0 ps against the top registers' mean of 692.6 ps (86.3 to
+867.6 ps). The worst setup paths are now the slices' `idle` outputs into both
+front ends' `ready_q` (`u_slice_b0/idle` to `u_fe_a/ready_q`, -391.2 ps, 478 um
+of wire) and the far crossbar's `far_hit` across the spine into half A's
+slices (-273.5 ps, 423 um, 21 levels), then the front ends' own logic
+(`stall_n` to `lane_data_n` -246.7 ps, `in_addr` to `pass_open` -238.1 ps):
+the first two are single-cycle wires across the die that the RTL does not
+register at the slice's edge. The worst hold path is a scan link from
+`u_xbar_ab/ret_data[12]` into `u_xbar_ba/busy[2]/SI` (-122.4 ps, fast): its
+capture clock passes two long-wire buffers that `repair_design` put on a
+tree net (`wire34968`, `wire34967`) and reaches the flop at 579.5 ps against
+the launch's 380.9 ps. The worst transition is 489 ps on a repair buffer's
+input in `u_fe_b` (`wire13780`).
+
+The overflow lies at the mouths of the slices' bus edges along the corridor
+between the slice rows, most of it at the west column of half B next to the
+spine, where half B's near and far data run (`make -C flow/lds
+congestion-map`, red: overflowing gcells; grey: slices):
+
+![P6's global-route overflow over the slices](lds_grt_congestion.png)
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
