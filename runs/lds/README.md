@@ -344,12 +344,31 @@ pin a BUFx12 of its own.
 | Stage | Time | Result |
 |---|---|---|
 | Placement, setup repair 891 s | 1,374 s | -867.2 -> -74.7 ps, TNS -32,887.5 ps over 1,079 endpoints; hold +12.9 ps (fast, ideal clocks); strips 66.8% and 66.6% |
-| Scan stitching | | 15 `clk` chains, chain 31 for `reg_clk` (13 flops), 16 slice chains of 936 flops |
+| Scan stitching | 277 s | 12,117 `clk` flops in 15 chains of 807 or 808, chain 31 for `reg_clk` (13 flops), 16 slice chains of 936 flops |
 | Scan shift, `scripts/scan_shift.sh lds` on `4_1_scan.odb` | 673 s | 32 of 32 chains shift as traced |
 | Clock tree | 1,440 s | 1,576 tree buffers over 12,304 sinks; top registers 85.3 to 702.0 ps, mean 610.3 ps (slow); slice registers 572.4 to 644.5 ps (slow) and 308.6 to 338.3 ps (fast, top mean 332.1 ps) |
 | Before hold repair | | setup -195.2 ps, hold -140.6 ps (slow) and -109.1 ps (fast) |
 | Hold repair, setup kept | | 7,306 delay cells (7,901 hold cells in all, 796.0 um2, 6.5% of cell area); hold left at -3.7 ps (slow) and -36.2 ps (fast), all on scan links into SI (RSZ-0064); setup -201.4 ps; SLVT 6.5% of cells; 71 electrical violations; 80,417 cells, 12,292.0 um2 |
 | Global route | 3,635 s (554 s pin access, 2,761 s routing) | overflow 487 (M7 210, M6 205, M5 53); setup -391.2 ps, hold -112.8 ps (slow) and -122.4 ps (fast); 3,490 electrical violations |
+| Detailed route, initial pass and one optimization pass | 5,656 s (5,546 s routing), 13.4 GB | 50,113 markers after the initial pass, 16,091 after the second; the stage goes on with them (`ROUTE_ALLOW_MARKERS=1`) |
+| Fill | 209 s | |
+| Final, extracted (func), A0 | 702 s (320 s extraction) | setup -411.0 ps (slow), TNS -244,500.9 ps; hold -118.8 ps (slow) and -126.0 ps (fast), TNS -52,181.4 ps; 7,648 electrical violations; 80,417 cells, 12,292.0 um2 |
+| Final, shift mode | 310 s | setup +738.9 ps (slow), hold as func |
+| GDS, slices merged in | 56 s | 230 MB |
+| `scripts/cell_mix.tcl` on `final.odb` | | SLVT 6.50% of 80,417 cells; hold cells 6.48% of cell area (7,901, 796.0 um2) |
+
+On the extracted routes the slice clock pins are reached at 467.6 to 487.1 ps
+in half A and 484.7 to 552.9 ps in half B (slow), so the slices' registers sit
+at 682.2 to 767.6 ps against the top registers' mean of 709.7 ps (83.3 to
+887.9 ps); at the fast corner 360.2 to 441.9 ps against 397.0 ps. The worst
+setup paths are those of the global route: `u_slice_b1/idle` into
+`u_fe_a/ready_q` (-411.0 ps) and `u_fe_b/ready_q` (-351.2 ps), then
+`u_xbar_ba/far_hit` into `u_slice_a0` and `u_slice_a1` (-341.3 ps) and
+`u_xbar_ab/far_hit` into `u_slice_b0` (-275.0 ps), and `u_fe_a/stall_n` into
+the lane data (-302.8 ps). The worst hold path is the same scan link into
+`u_xbar_ba/busy[2]/SI` (-126.0 ps, fast).
+
+![P6 routed, shaded by placement density](lds_routed.png)
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              854243        346138           40.52%             1 /  0 / 8
@@ -377,6 +396,20 @@ capture clock passes two long-wire buffers that `repair_design` put on a
 tree net (`wire34968`, `wire34967`) and reaches the flop at 579.5 ps against
 the launch's 380.9 ps. The worst transition is 489 ps on a repair buffer's
 input in `u_fe_b` (`wire13780`).
+
+The 16,091 markers left by the detailed route:
+
+| Type | M2 | M3 | M4 | M5 | M6 | M7 | Vias | All |
+|---|---|---|---|---|---|---|---|---|
+| End-of-line keep-out | 5,253 | 914 | 1,316 | 154 | 300 | 315 | | 8,252 |
+| Short | 944 | 431 | 294 | 164 | 200 | 702 | 108 | 2,843 |
+| Metal spacing | 352 | 851 | 167 | 237 | 89 | 121 | | 1,821 (4 on M1) |
+| End-of-line spacing | 1,052 | 276 | 281 | 79 | 69 | 94 | | 1,851 |
+| Cut spacing table | | | | | | | 915 | 915 |
+| Recheck | 213 | 162 | 22 | 1 | | | | 409 (11 on M1) |
+
+As on P3, M2 holds most of them (7,814), in the front ends' strips at 66.8%
+utilization after setup repair.
 
 The overflow lies at the mouths of the slices' bus edges along the corridor
 between the slice rows, most of it at the west column of half B next to the
