@@ -68,7 +68,7 @@ cell-mix:
 
 # Flat timing of the top with each slice's netlist and SPEF, every mode and corner
 flat-timing:
-	bash scripts/flat_timing.sh
+	FLAT_TOP_SPEF=build/lds/final_@corner.spef bash scripts/flat_timing.sh
 
 # Full rebuild and sign-off, slice first
 signoff:

@@ -36,6 +36,28 @@ proc elapsed {} {
     return [format "%.1f s" [expr {([clock milliseconds] - $::start) / 1000.0}]]
 }
 
+# Whether a driver (a port or an instance pin) has a load on its net: an instance input or an output port
+# A port's net carries the port's name in the netlist.
+proc driver_has_loads {driver} {
+    if {[llength [get_ports -quiet $driver]] > 0} {
+        set nets [get_nets -quiet $driver]
+    } else {
+        set nets [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+    }
+    foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] in {input inout}} {
+                return 1
+            }
+        }
+        set net_port [get_ports -quiet [get_full_name $net]]
+        if {[llength $net_port] > 0 && [get_property $net_port direction] in {output inout}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc slice_of {name} {
     foreach slice $::slices {
         if {[string match $slice/* $name]} {
@@ -184,6 +206,21 @@ if {[catch {
                 dict lappend bare $owner $driver
             }
         }
+    }
+    # A top driver whose net has no load has no wire to extract: an input port that the design leaves
+    # unread (listed under [[allow]] in the sign-off configuration) is named in a note and not counted.
+    set loaded {}
+    set unloaded {}
+    foreach driver [dict get $bare top] {
+        if {[driver_has_loads $driver]} {
+            lappend loaded $driver
+        } else {
+            lappend unloaded $driver
+        }
+    }
+    dict set bare top $loaded
+    if {[llength $unloaded] > 0} {
+        puts "note: [llength $unloaded] top drivers without parasitics have no load and are not counted: [lrange $unloaded 0 9][expr {[llength $unloaded] > 10 ? " ..." : ""}]"
     }
     set bare [dict map {owner drivers} $bare {llength $drivers}]
     set slice_bare [tcl::mathfunc::max {*}[lmap slice $slices {dict get $bare $slice}]]

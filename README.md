@@ -12,12 +12,14 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 
 The design is not signed off. The slice is signed off (SIGNOFF PASS, run
 `lds_slice_rec`): its layout with every pin on M3 and a 25% transition margin
-at global routing, rebuilt from an empty build folder by the committed flow. The top has its first routed layout and GDS: placement P3 (RTL
-b8ede6a) was routed with the detailed router capped at two passes, leaving
-16,231 markers, with setup at -409.4 ps and hold at -283.2 ps on the extracted
-routes, and a first sign-off run covered part of its checks (`lds_p3_first`).
-The front end now times every clock-gate enable a cycle ahead (9d0a602), and
-its placement P5 reaches -179.1 ps after the clock tree with hold met.
+at global routing, rebuilt from an empty build folder by the committed flow.
+
+The top has a routed layout of the current RTL and its GDS (run P6, A0): the whole top was built from an empty build folder on the
+signed-off slice and routed with the detailed router capped at two passes,
+leaving 16,091 markers, with setup at -411.0 ps and hold at -126.0 ps on the
+extracted routes: no repair has run on it since the clock tree's. Its
+sign-off run `lds_p6` judges every check; the figures below name the runs
+that made them.
 
 ## Documents
 
@@ -73,7 +75,7 @@ steps side by side on fixed cores and prints a summary line:
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
 | `make cell-mix` | SLVT share and hold-buffer area of the routed slice, and the planted fault |
-| `make flat-timing` | Flat timing of the top with each slice's netlist and SPEF, every mode and corner |
+| `make flat-timing` | Flat timing of the routed top with its own and each slice's netlist and SPEF, every mode and corner |
 | `make signoff` | Both levels from a clean build, `signoff run` on each, and the own checks |
 
 ## Targets and results
@@ -85,8 +87,8 @@ Figures come from the runs named beside them. A run named by a folder is a
 |---|---|---|---|
 | Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +10.5 ps (M3 pins, 25% transition margin); +13.1 ps on the same flow taken up at an earlier tree | `lds_slice_rec` (SIGNOFF PASS) at 682fdb9; `slice_s6b` (SIGNOFF PASS) at b419383 |
 | Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +11.9 ps; +13.7 ps in `slice_s6b` | `lds_slice_rec`; `slice_s6b` |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps | -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
-| Hold at FF, top | 0 | +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | top placements P3, P4 and P5 |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | run P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
+| Hold at FF, top | 0 | P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | run P6; top placements P3, P4 and P5 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
 | Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `lds_slice_rec` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
@@ -98,9 +100,9 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Keep-out | 30 x 30 um, all layers, on the seam | 30.024 x 30.240 um, all layers, on the seam | top floorplan P2 |
 | Outline | about twice as wide as tall | 526.176 x 199.800 um, 2.63 | top floorplan P2, b8ede6a |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
-| Global route, top | no overflow before detailed routing | 612 (M7 413, M5 122) after 12 overflow iterations in 49 minutes; 7,900 in the estimate c7 | top P3's global route (`runs/lds/README.md`) |
-| SLVT share | at most 28% of cells per level | slice 18.77%; top 6.6% after its tree (P5b, not routed) | `scripts/cell_mix.tcl` on the routed slice of `lds_slice_rec`; top tree on P5b |
-| Hold buffers | under 8% of cell area per level | slice 7.44%; top 6.3% after its tree (P5b: 7,611 delay cells, hold met), 6.7% on P4, 7.99% on P3 with BUFx2 | `scripts/cell_mix.tcl` on the routed slice of `lds_slice_rec`; top trees on P5b, P4 and P3 |
+| Global route, top | no overflow before detailed routing | P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P3: 612 | run P6 and P3's global route (`runs/lds/README.md`) |
+| SLVT share | at most 28% of cells per level | slice 18.77%; top 6.50% routed (A0) | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec` and run P6 |
+| Hold buffers | under 8% of cell area per level | slice 7.44%; top 6.48% routed (7,901 hold cells, with hold missed by 126.0 ps: no repair after the tree); 7.99% on P3's tree with BUFx2 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec` and run P6; P3's tree |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `lds_slice_rec` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
 | Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on P6's stitched top (RTL 9d0a602, flow 682fdb9), 673 s; P5's earlier |
@@ -146,39 +148,32 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- The top misses its placed setup target. On placement P5 (RTL 9d0a602, flow
-  of 22bc2dc) the worst path is the old beat's load decision to its fields in
-  `u_fe_b` at -78.7 ps (25 levels, 592 um of wire); the `rst_n` port paths,
-  which read -125.0 ps on P4 with their gates on `rst_n`'s fanout tree, are no
-  longer among the worst with a reset branch of their own. After the clock tree
-  the clock-gate enables set the timing on P3 and P4 (-290.1 and -301.0 ps).
-  With them registered, P5's tree ends at -179.1 ps once hold repair keeps
-  setup (cab07bd), on paths inside `u_fe_a` into the registered enable
-  `pass_open`, `stall_n` and the lane data, with hold met (+11.8 / +3.3 ps)
-  by 7,611 delay cells (6.3% of cell area) (`runs/lds/README.md`).
-- The top has no clean route. P3's first detailed route (two passes) left
-  16,231 markers, most on M2 in the front ends' strips, and its extracted
-  setup and hold read -409.4 and -283.2 ps, since nothing was repaired after
-  the tree on it. P3's global route (12 overflow iterations, 49
-  minutes) ends with 612 of overflow, and its hold reads -262.2 ps on the
-  routes, because clock nets of the tree's balancing buffers take long global
-  routes (205.7 ps on one buffer's net). Its first detailed route is capped at
-  one optimization pass so that a GDS and a sign-off run can follow; it goes on
-  with its markers. A global route of P4 with the clock nets held to M5 to M7
-  read -120.3 ps of hold on the routes (595 of overflow). Its outline is 2.63
-  times as wide as tall.
-- Flat timing, the top/slice clock comparison on routes, the ECO on the routed
-  top and the rest of the top's sign-off (DRC, LVS, equivalence, gate
-  simulation, drop, power) wait for a routed layout of the current RTL. The
-  partial run `lds_p3_first` leaves `structure` open on constant outputs and
-  unread inputs that are not yet listed under `[[allow]]`.
+- The top misses timing. Run P6 (RTL 9d0a602, flow 682fdb9) reads -74.7 ps
+  placed against the -45 ps target (`u_fe_a/old_bank` to the lane data, 24
+  levels, and `rst_n` to `u_fe_b`'s input register), -201.4 ps after the tree
+  and -411.0 ps on the extracted routes. The worst routed paths are single-cycle
+  wires across the die that the RTL does not register at the slice's edge:
+  each slice's `idle` into both front ends' `ready_q` (-411.0 ps, 478 um) and
+  the far crossbars' `far_hit` across the spine into the slices (-341.3 ps,
+  423 um); the front ends' own logic follows (`stall_n` to the lane data,
+  -302.8 ps). These need RTL changes. Hold reads -126.0 ps at the fast corner,
+  on scan links whose capture clocks pass long-wire buffers on tree nets, and
+  7,648 pins exceed the transition limit: the ECO stage that repairs both on
+  the routed database (B0, `make -C flow/lds eco`, then `ECO=1` for the final
+  stage) has not yet been run to its end on any top.
+- The top has no clean route. P6's global route ends with 487 of overflow
+  (M7 210, M6 205, M5 53) at the mouths of half B's bus edges next to the
+  spine, and its detailed route, capped at two passes, left 16,091 markers,
+  7,814 of them on M2 in the front ends' strips at 66.8% utilization. The
+  outline is 2.63 times as wide as tall.
 - Three mutant survivors of the top's draw at 22bc2dc (30, 96 and 100) change
   nothing the specification defines, but the tool's proof does not settle them.
 - The claim-tie check bounds the near core's wait at 24 cycles where the RTL
   gives 12; by the mutant's trace a tie that legitimately favoured the far core
   would give about 23, a case the traffic never produced, so the bound has
   little margin.
-- RTL freeze is not declared.
+- RTL freeze is not declared: the routed top's worst paths above call for RTL
+  changes at the slice edge and in the front end.
 
 ## Figures and commits
 
@@ -187,12 +182,14 @@ builds from an empty build folder at 682fdb9 (slice RTL unchanged since
 6e51fdb, M3 pins, 25% transition margin) and its sign-off run
 `lds_slice_rec`, whose figures stand in `runs/signoff.csv`; `slice_s6b`'s
 figures, of the same flow taken up at bb91c27's clock tree, are given beside
-them. The top's figures come from
-placements P3 (RTL b8ede6a, eight threads), P4 (RTL 506c5ce, flow 004a780) and
-P5 (RTL 9d0a602, flow 22bc2dc), four threads each, on the routed slice's views,
-recorded in `runs/lds/README.md`; the routed top's figures come from P3's
-first detailed route, its final stage and the partial sign-off run
-`lds_p3_first` at 61a6c9e. The testbench figures come from `signoff run
-signoff/lds.toml --only lock,design,bench` at e9fe132, and the same run at
-9d0a602's tree (`bench_fe4`) gave the same figures; the top's mutant and
-coverage figures come from CI on a clean clone of 22bc2dc.
+them. The routed top's figures come from run P6: the top built from an empty
+build folder at 682fdb9 (RTL 9d0a602) on that slice's views, eight threads on
+fixed cores, with the commands in `runs/lds/README.md`, and its sign-off run
+`lds_p6`, started at 9ceab40; the own checks (`scripts/cell_mix.tcl`,
+`scripts/scan_shift.sh`, `scripts/flat_timing.sh`) ran on the same databases.
+Earlier figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow
+004a780) and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The
+testbench figures come from `signoff run signoff/lds.toml --only
+lock,design,bench` at e9fe132, and the same run at 9d0a602's tree
+(`bench_fe4`) gave the same figures; the top's mutant and coverage figures
+come from CI on a clean clone of 22bc2dc.

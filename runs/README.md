@@ -20,3 +20,5 @@ pictures.
 | Slice with every pin on M3, and its sign-off `slice_m3` | fc1e682, bb91c27 (layout), 526747c (sign-off) | routed after one mending round; +13.9 / +13.9 ps, drop 0.63%; SIGNOFF FAIL on 5 pins' slew (151.5 ps) | [lds_slice/README.md](lds_slice/README.md) |
 | Front-end pass loop in RTL, top placements P1 and P2 on the new floorplan | b8ede6a | -842.9 ps (previous RTL) -> -801.1 ps; die 526.176 x 199.800 um | [lds/README.md](lds/README.md) |
 | Top placement P3 on the routed slice's views, with setup repair at placement; its scan stitching, clock tree and hold repair | b8ede6a (RTL), 407efc5 and f25e820 (flow) | -812.4 -> -59.9 ps placed; -290.1 ps after the tree, clock-gate enables worst; 13,287 hold buffers (7.99%) | [lds/README.md](lds/README.md) |
+| Slice rebuilt from an empty build folder, and its sign-off `lds_slice_rec` | 682fdb9 | SIGNOFF PASS; setup +10.5 ps, hold +11.9 ps, drop 0.63%; figures recorded | [lds_slice/README.md](lds_slice/README.md) |
+| Top run P6 from an empty build folder: placement, scan, tree with a buffer per slice clock pin, global and detailed routing (two passes), fill, final and GDS, and its sign-off `lds_p6` | 682fdb9 (flow), 9d0a602 (RTL) | -74.7 ps placed, -411.0 ps and hold -126.0 ps extracted; overflow 487; 16,091 markers; 32 of 32 chains shift on the routed netlist | [lds/README.md](lds/README.md) |

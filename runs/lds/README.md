@@ -370,6 +370,21 @@ the lane data (-302.8 ps). The worst hold path is the same scan link into
 
 ![P6 routed, shaded by placement density](lds_routed.png)
 
+Own checks on P6's databases:
+
+| Check | Result |
+|---|---|
+| `scripts/scan_shift.sh --work build/scan_shift/lds_final lds build/lds/final.odb build/lds_slice/final.v` | 32 of 32 chains shift as traced on the routed netlist, with the tree and the delay cells, in 872 s |
+| `scripts/flat_timing.sh` with `FLAT_TOP_SPEF=build/lds/final_@corner.spef` | func: setup -415.8 ps (slow, `u_slice_b1/idle` to `u_fe_a/ready_q`), hold -126.0 ps (fast, the scan link into `u_xbar_ba/busy[2]/SI`); every driver with a load annotated (41 unread input ports have no net to extract and are named in a note) |
+| `scripts/cell_mix.tcl` on `final.odb` | SLVT 6.50%, hold cells 6.48% of cell area |
+| `scripts/check_floorplan.tcl` (`CHECK_STAGE=placed`) | 28 of 29 pass; the one failure is a missing input: P6's global-placement database (`4_place_global.odb`) was overwritten by a placement started by mistake with the placed slice's views and stopped, and was deleted |
+
+The placement log (`4_place.log`) was overwritten by the same mistaken run;
+the placement figures above were read from it before that. The floorplan and
+grid databases were written again with the routed slice's views (same sizes as
+before, byte counts 35,692,356 and 38,495,117), and the later databases are
+those of the run itself.
+
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2              854243        346138           40.52%             1 /  0 / 8
     M3             1156422        484428           41.89%             0 /  1 / 2
