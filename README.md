@@ -18,8 +18,12 @@ The top has a routed layout of the current RTL and its GDS (run P6, A0): the who
 signed-off slice and routed with the detailed router capped at two passes,
 leaving 16,091 markers, with setup at -411.0 ps and hold at -126.0 ps on the
 extracted routes: no repair has run on it since the clock tree's. Its
-sign-off run `lds_p6` judges every check; the figures below name the runs
-that made them.
+sign-off run `lds_p6` (every check, started at 9ceab40) had passed lock,
+size, design, structure, bench, coverage, placement, crossings, grid,
+gate simulation (24 runs on the routed netlist), macros, mutants, power,
+parasitics and corners when this was written, with the timing, routing, DRC,
+LVS, equivalence and RTL checks still running; the figures below name the
+runs that made them.
 
 ## Documents
 
@@ -68,7 +72,7 @@ steps side by side on fixed cores and prints a summary line:
 | `make xcheck` | Four-state reset check and directed bank testbench |
 | `make model` | Murphi models, each under five minutes (outside CI) |
 | `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
-| `make -C flow/lds_slice eco`, `make -C flow/lds eco` | Transition and hold ECO on the routed database (`6_4_eco.odb`), not yet read by the final stage |
+| `make -C flow/lds_slice eco`, `make -C flow/lds eco` | Transition and hold ECO on the routed database (`6_4_eco.odb`); `make -C flow/lds final ECO=1` reads it in place of `6_3_fill.odb` (B0); not yet run to its end on the top |
 | `make place` | Top through placement on the placed slice's views |
 | `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS; `GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1` let a first pass go on with overflow and markers, `ROUTE_ITERATIONS`, `GRT_ITERATIONS`, `GRT_REPAIR_ROUNDS` and `CLOCK_LAYERS` set the routing stages |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
@@ -133,7 +137,7 @@ Closed:
   kit's delay cells, global and detailed routing, fill, final views and GDS
   (`make -C flow/lds gds`).
 - The top's scan chains shift in simulation, all 32 (`scripts/scan_shift.sh
-  lds` on P5's stitched top).
+  lds`, on P6's stitched top and on its routed netlist).
 - The top's placement ends with setup repair. The front end's release and
   switch no longer wait for the refusal bits or the head select (506c5ce), and
   every front-end clock-gate enable comes from a register set a cycle ahead
@@ -142,6 +146,10 @@ Closed:
 - Checks on the mode change against the write-backs owed on one SRAM
   (ebf3a4d, mutant 27) and on claim ties under a full write buffer (8bec8a8,
   mutant 108, seen failing on the mutant applied by hand).
+- The top routed at the current RTL from an empty build folder (run P6),
+  with fill, final views and GDS; on it, gate simulation (24 runs), power,
+  structure, crossings, placement, grid and macros pass in `lds_p6`, and all
+  32 scan chains shift in simulation on the routed netlist.
 - Own checks: floorplan and scan targets, SLVT share and hold-buffer area,
   scan shift simulation, four-state reset check, and flat timing across the
   levels, each seen to fail on a planted fault.
