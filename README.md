@@ -19,11 +19,14 @@ signed-off slice and routed with the detailed router capped at two passes,
 leaving 16,091 markers, with setup at -411.0 ps and hold at -126.0 ps on the
 extracted routes: no repair has run on it since the clock tree's. Its
 sign-off run `lds_p6` (every check, started at 9ceab40) had passed lock,
-size, design, structure, bench, coverage, placement, crossings, grid,
-gate simulation (24 runs on the routed netlist), macros, mutants, power,
-parasitics and corners when this was written, with the timing, routing, DRC,
-LVS, equivalence and RTL checks still running; the figures below name the
-runs that made them.
+size, design, structure, bench, coverage, placement, crossings, grid, gate
+simulation (24 runs on the routed netlist), macros, mutants, power,
+parasitics, corners, sdc, constrained and exceptions when this was written,
+and left open slack, electrical, clocks, LVS (1,208 shorts from the router's
+markers), drop (5.84% on VDD against 2%) and equivalence and RTL (the slices'
+16 scan inputs, stitched after synthesis, are not yet listed as inserted);
+routing, DRC, levels and record were still running. The figures below name
+the runs that made them.
 
 ## Documents
 
@@ -174,6 +177,12 @@ Open (each miss stands in `signoff/pending`):
   spine, and its detailed route, capped at two passes, left 16,091 markers,
   7,814 of them on M2 in the front ends' strips at 66.8% utilization. The
   outline is 2.63 times as wide as tall.
+- The top's static drop reads 5.84% on VDD and 4.87% on VSS at `u_slice_a0`
+  against 2% (`lds_p6`): the M8/M9 mesh is not yet sized for the slices'
+  current.
+- Equivalence and the RTL comparison stop on the slices' 16 scan inputs, which
+  the stitching connects after synthesis; they are not yet listed as
+  inserted in `signoff/lds.toml`.
 - Three mutant survivors of the top's draw at 22bc2dc (30, 96 and 100) change
   nothing the specification defines, but the tool's proof does not settle them.
 - The claim-tie check bounds the near core's wait at 24 cycles where the RTL
