@@ -87,8 +87,23 @@ module lds_mode_ctrl #(
     wire hold_mode = ~(reg_running & (&running_delay));
 
     // Switch once both front ends and every slice have drained
-    wire drained = &fe_idle & &slice_idle;
-    wire switch_now = ~hold_mode & (request_q != paired) & drained;
+    // The idle flags come from across the die, so they are registered here
+    // before the switch reads them, and the switch then also waits for the
+    // request to have differed from the applied mode for two cycles. The
+    // registered flags show the state of the cycle before; ready was already
+    // low in that cycle and in this one, because the synchronized request
+    // differed from the applied mode in the two cycles before, so no beat was
+    // accepted that the flags do not show.
+    reg drained_q;
+    reg request_qq;
+
+    always @(posedge clk) begin
+        drained_q <= &fe_idle & &slice_idle;
+        request_qq <= request_q;
+    end
+
+    wire request_held = (request_q != paired) & (request_qq != paired);
+    wire switch_now = ~hold_mode & request_held & drained_q;
     wire paired_next = switch_now ? request_q : paired;
 
     always @(posedge clk) begin

@@ -75,8 +75,15 @@ foreach inst [$block getInsts] {
         set y [expr {[$outline yMin] - 2 * $row_height}]
     }
     set suffix [string map {u_slice_ {}} $name]
-    # A layout whose tree stage gave the pin its buffer already keeps it
-    if {[$block findInst slice_clock_buffer_$suffix] ne "NULL"} {
+    # A layout whose tree stage gave the pin its buffer already keeps it. insert_buffer appends a number to
+    # the name that it is given, so the driver of the pin's net is matched by its leading name.
+    set driven 0
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match slice_clock_buffer_${suffix}* [[$iterm getInst] getName]]} {
+            set driven 1
+        }
+    }
+    if {$driven} {
         puts "eco: $name already has its clock buffer"
         continue
     }
