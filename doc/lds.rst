@@ -481,9 +481,18 @@ row's M6 supply pins, in VDD and VSS pairs every 12.8 um a net, seven VDD and
 eight VSS straps a row. The slice's strap pattern is symmetric about its
 mid-height, so a row turned MX presents the same nets under the same straps,
 and each row's straps are laid from that row's own pins, since the corridor
-between the rows is not a whole strap pitch. M8 and M9 are cut around the
-keep-out, and chip integration feeds the M9 straps from its bumps (see LDS
-integration notes, Supply).
+between the rows is not a whole strap pitch. The M9 straps run north to south
+in VDD and VSS pairs every 16.2 um. M8 and M9 are cut around the keep-out, and
+chip integration feeds the M9 straps from its bumps (see LDS integration
+notes, Supply).
+
+Each slice column also gets an M7 VDD and VSS pair at its centre line, one on
+either side of it. Seen from the top, a slice's current enters each of its M6
+pins at the pin's middle, so without that pair the current ran up to 3 um
+along the 0.544 um pins to the nearest M7 crossing. With the M9 pitch at
+32.4 um and no centre pair, the drop at the slice pins read 5.8% on VDD and
+4.9% on VSS; with both, 1.6% and 1.5% on the same placement (see the run
+records).
 
 The slice IR run, fed only at the M6 landings, gives the measured drop (see the
 run records).

@@ -42,10 +42,15 @@ module lds #(
     output wire [31:0]              scan_out
 );
 
-    // Scan chains are stitched in the layout
-    assign scan_out = 32'd0;
+    // Scan chains
+    // Each slice's two chains run between port pairs of their own, half A's on 0 to 7 and half B's on 23
+    // to 30. The top's own flops are stitched to the other pairs in the layout.
+    wire [7:0] a_slice_scan_out;
+    wire [7:0] b_slice_scan_out;
 
-    wire unused_scan = ^scan_in;
+    assign scan_out = {1'b0, b_slice_scan_out, 15'd0, a_slice_scan_out};
+
+    wire unused_scan = ^{scan_in[31], scan_in[22:8]};
     wire unused_wave = ^{a_req_wave, b_req_wave};
 
     // Mode control
@@ -240,13 +245,12 @@ module lds #(
     wire [4*LANES-1:0]    a_slice_near_refused;
     wire [4*32*LANES-1:0] a_slice_far_data;
     wire [4*LANES-1:0]    a_slice_far_refused;
-    wire [7:0]            a_slice_scan_out;
 
     lds_slice u_slice_a0 (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[0 +: 2]),
         .scan_out(a_slice_scan_out[0 +: 2]),
         .near_hit(a_near_hit[0*LANES +: LANES]),
         .near_head(a_lane_head),
@@ -271,7 +275,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[2 +: 2]),
         .scan_out(a_slice_scan_out[2 +: 2]),
         .near_hit(a_near_hit[1*LANES +: LANES]),
         .near_head(a_lane_head),
@@ -296,7 +300,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[4 +: 2]),
         .scan_out(a_slice_scan_out[4 +: 2]),
         .near_hit(a_near_hit[2*LANES +: LANES]),
         .near_head(a_lane_head),
@@ -321,7 +325,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[6 +: 2]),
         .scan_out(a_slice_scan_out[6 +: 2]),
         .near_hit(a_near_hit[3*LANES +: LANES]),
         .near_head(a_lane_head),
@@ -366,13 +370,12 @@ module lds #(
     wire [4*LANES-1:0]    b_slice_near_refused;
     wire [4*32*LANES-1:0] b_slice_far_data;
     wire [4*LANES-1:0]    b_slice_far_refused;
-    wire [7:0]            b_slice_scan_out;
 
     lds_slice u_slice_b0 (
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[23 +: 2]),
         .scan_out(b_slice_scan_out[0 +: 2]),
         .near_hit(b_near_hit[0*LANES +: LANES]),
         .near_head(b_lane_head),
@@ -397,7 +400,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[25 +: 2]),
         .scan_out(b_slice_scan_out[2 +: 2]),
         .near_hit(b_near_hit[1*LANES +: LANES]),
         .near_head(b_lane_head),
@@ -422,7 +425,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[27 +: 2]),
         .scan_out(b_slice_scan_out[4 +: 2]),
         .near_hit(b_near_hit[2*LANES +: LANES]),
         .near_head(b_lane_head),
@@ -447,7 +450,7 @@ module lds #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .scan_in(2'b00),
+        .scan_in(scan_in[29 +: 2]),
         .scan_out(b_slice_scan_out[6 +: 2]),
         .near_hit(b_near_hit[3*LANES +: LANES]),
         .near_head(b_lane_head),
@@ -486,7 +489,5 @@ module lds #(
         .data(b_half_far_data),
         .refused(b_half_far_refused)
     );
-
-    wire unused_slice_scan = ^{a_slice_scan_out, b_slice_scan_out};
 
 endmodule

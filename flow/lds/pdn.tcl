@@ -80,7 +80,20 @@ foreach strap $m8_straps {
     add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$strap_gap - $m8_width}] -pitch $strap_pitch \
         -offset $first_y -starts_with $first_net -number_of_straps $count
 }
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 32.4 -offset 8.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 8.0
+# Feed each slice column at its centre
+set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set centres {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lds_slice"} continue
+    set box [$inst getBBox]
+    lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+foreach centre [lsort -real -unique $centres] {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 200 -number_of_straps 1 \
+        -offset [expr {$centre - 0.816 - $core_x0}]
+    puts "pdn: M7 pair at the slice centre [format %.3f $centre]"
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

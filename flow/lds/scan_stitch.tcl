@@ -62,20 +62,17 @@ dict for {port names} $domains {
 }
 
 # Assign the chain ports
-# The reg_clk flops take port pair 31, which the constraints time against reg_clk. The other 31 pairs are
-# taken from west to east: the west eight carry half A's slice chains, the next fifteen the top's clk
-# flops and the east eight half B's slice chains.
+# The RTL joins each slice's chains to port pairs of their own, half A's on 0 to 7 and half B's on 23 to 30.
+# The reg_clk flops take pair 31, which the constraints time against reg_clk, and the clk flops the other
+# fifteen, taken from west to east.
 set pairs {}
-for {set k 0} {$k < 31} {incr k} {
+for {set k 8} {$k < 23} {incr k} {
     lassign [scan_port_location $block scan_in\[$k\]] x y
     lappend pairs [list $k $x]
 }
-set pairs [lsort -integer -index 1 $pairs]
-set order [lmap pair $pairs {lindex $pair 0}]
-set slice_a_ports [lrange $order 0 7]
-set clk_ports [lrange $order 8 22]
+set clk_ports [lmap pair [lsort -integer -index 1 $pairs] {lindex $pair 0}]
 set reg_clk_ports 31
-set slice_b_ports [lrange $order 23 30]
+set slice_ports [dict create a 0 b 23]
 
 # Stitch the top's own chains, one domain at a time
 # The synchronizers' first stages must not end a chain.
@@ -87,72 +84,58 @@ foreach {domain ports} [list clk $clk_ports reg_clk $reg_clk_ports] {
 }
 step_time stitch
 
-# Route the slices' chains through their own ports
-# Each slice chain gets a port pair of its own: a buffer at the input pin drives the slice's scan input,
-# and its scan output drives the output port's buffer or the port itself.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set old_nets {}
-set slice_chains {}
-foreach {half ports} [list a $slice_a_ports b $slice_b_ports] {
-    set slices {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "lds_slice" && [string match u_slice_$half* [$inst getName]]} {
-            lappend slices [$inst getName]
+# Find the port behind a pin, through buffers
+proc port_through_buffers {iterm direction} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
         }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next ""
+        foreach candidate [$net getITerms] {
+            set inst [$candidate getInst]
+            if {[[$inst getMaster] getName] ni [scan_buffer_masters]} continue
+            if {$direction eq "in" && [$candidate isOutputSignal]} {
+                set next [$inst findITerm A]
+            }
+            if {$direction eq "out" && [$candidate isInputSignal]} {
+                set next [$inst findITerm Y]
+            }
+        }
+        if {$next eq ""} {
+            return ""
+        }
+        set iterm $next
     }
-    set slices [lsort $slices]
-    if {[llength $slices] != 4} {
-        error "half $half has [llength $slices] slices"
-    }
-    set index 0
-    foreach name $slices {
+    return ""
+}
+
+# Check the slices' chains against their ports
+set slice_chains {}
+foreach half {a b} {
+    for {set slice_index 0} {$slice_index < 4} {incr slice_index} {
+        set name u_slice_$half$slice_index
         set slice [$block findInst $name]
+        if {$slice eq "NULL"} {
+            error "no slice $name"
+        }
         foreach chain {0 1} {
-            set k [lindex $ports $index]
-            incr index
+            set k [expr {[dict get $slice_ports $half] + 2 * $slice_index + $chain}]
             set in_port scan_in\[$k\]
             set out_port scan_out\[$k\]
-
-            set scan_input [$slice findITerm scan_in\[$chain\]]
-            if {[$scan_input getNet] ne "NULL"} {
-                lappend old_nets [$scan_input getNet]
-                $scan_input disconnect
+            set found_in [port_through_buffers [$slice findITerm scan_in\[$chain\]] in]
+            set found_out [port_through_buffers [$slice findITerm scan_out\[$chain\]] out]
+            if {$found_in ne $in_port || $found_out ne $out_port} {
+                error "$name chain $chain runs from '$found_in' to '$found_out', not from $in_port to $out_port"
             }
-            set base [regsub -all {[^A-Za-z0-9]+} $in_port _]
-            set buffer [odb::dbInst_create $block $buffer_master ${base}buffer]
-            lassign [scan_port_location $block $in_port] pin_x pin_y
-            scan_place_near $buffer $pin_x $pin_y
-            [$buffer findITerm A] connect [scan_port_net $block $in_port]
-            set net [odb::dbNet_create $block ${base}buffered]
-            [$buffer findITerm Y] connect $net
-            $scan_input connect $net
-
-            set scan_output [$slice findITerm scan_out\[$chain\]]
-            set net [$scan_output getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block ${name}_scan_out_$chain]
-                $scan_output connect $net
-            }
-            set sink [scan_output_sink $block $out_port old_nets]
-            $sink connect $net
             lappend slice_chains [list $in_port $out_port $name $chain]
             puts "scan stitch: $in_port to $out_port through $name chain $chain"
         }
     }
 }
-
-# Remove the ties left without a load
-set ties 0
-foreach net [lsort -unique $old_nets] {
-    if {[scan_net_is_dead $net]} {
-        foreach iterm [$net getITerms] {
-            odb::dbInst_destroy [$iterm getInst]
-            incr ties
-        }
-        odb::dbNet_destroy $net
-    }
-}
-puts "scan stitch: $ties ties removed from the slices' scan inputs"
 
 # Write the chain order
 # SDFH has only QN, so every stage of the top's chains inverts. A slice chain lists its slice and chain.
