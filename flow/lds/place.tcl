@@ -238,7 +238,7 @@ proc place_reset_gated_outputs {} {
             if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
             set gate ""
             foreach source [[$input getNet] getITerms] {
-                if {![$source isOutputSignal]} continue
+                if {![$source isOutputSignal] || [[[$source getInst] getMaster] isBlock]} continue
                 foreach pin [[$source getInst] getITerms] {
                     if {[$pin isInputSignal] && [$pin getNet] eq $reset_net} {
                         set gate [$source getInst]
