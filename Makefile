@@ -6,7 +6,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 OPENROAD_CHECK = openroad -no_init -exit
 
-.PHONY: help ci bench mutants xcheck model place slice top check-floorplan signoff clean \
+.PHONY: help ci bench mutants xcheck model place slice slice-b0 b0-allowance top check-floorplan signoff clean \
         ci-slice-place ci-slice-early ci-top-views ci-top-synth ci-top-early ci-bench ci-slice-mutants ci-top-mutants ci-bank-tb \
         ci-xcheck ci-xcheck-fault ci-top-pdn ci-check-floorplan ci-check-floorplan-fault \
         ci-coverage ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault scan-shift-top cell-mix flat-timing
@@ -18,6 +18,7 @@ help:
 	@echo "make xcheck           four-state reset check and the directed bank testbench, in Icarus"
 	@echo "make model            Murphi models of the refusal protocol and the bank pipeline"
 	@echo "make slice            the slice to GDS and its abstract and timing views"
+	@echo "make slice-b0         the slice's B0 ECO on its routed database, to GDS and views, and its allowance"
 	@echo "make place            the top through placement on the slice's views"
 	@echo "make check-floorplan  floorplan, scan and layer targets on the placed databases"
 	@echo "make scan-shift       shift simulation through every chain of the stitched slice"
@@ -70,12 +71,24 @@ cell-mix:
 flat-timing:
 	FLAT_TOP_SPEF=build/lds/final_@corner.spef bash scripts/flat_timing.sh
 
+# B0 stepping of the slice: the ECO on A0's routed slice, its final views and GDS, and its allowance
+slice-b0:
+	$(MAKE) -C flow/lds_slice eco final gds views STEPPING=B0
+	$(MAKE) b0-allowance
+
+b0-allowance:
+	ECO_START=build/lds_slice/final.odb ECO_FINAL=build/lds_slice_b0/final.odb $(OPENROAD_CHECK) scripts/eco_allowance.tcl
+	ECO_START=build/lds_slice/final.odb bash scripts/eco_allowance_fault.sh
+
 # Full rebuild and sign-off, slice first
 signoff:
 	$(MAKE) -C flow/lds_slice clean
+	$(MAKE) -C flow/lds_slice clean STEPPING=B0
 	$(MAKE) -C flow/lds clean
 	$(MAKE) -C flow/lds_slice all
 	$(SIGNOFF) run signoff/lds_slice.toml --out build/signoff/lds_slice
+	$(MAKE) slice-b0
+	$(SIGNOFF) run signoff/lds_slice_b0.toml --out build/signoff/lds_slice_b0
 	$(MAKE) -C flow/lds all SLICE_VIEWS=$(CURDIR)/build/lds_slice
 	$(SIGNOFF) run signoff/lds.toml --out build/signoff/lds
 	bash scripts/xcheck.sh
@@ -143,5 +156,5 @@ ci-scan-shift:
 	CPUS=0-7 bash scripts/scan_shift.sh lds_slice build/lds_slice/4_1_scan.odb
 
 clean:
-	rm -rf build/lds_slice build/lds build/signoff build/ci build/xcheck build/xcheck_fault build/top_views \
-	  build/scan_shift build/scan_shift_fault build/cell_mix_fault build/flat_timing build/flat_timing_fault
+	rm -rf build/lds_slice build/lds_slice_b0 build/lds build/signoff build/ci build/xcheck build/xcheck_fault build/top_views \
+	  build/scan_shift build/scan_shift_fault build/cell_mix_fault build/flat_timing build/flat_timing_fault build/eco_allowance_fault

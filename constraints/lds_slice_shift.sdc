@@ -2,11 +2,21 @@
 
 source /opt/signoff/sdc.tcl
 
+# Stepping
+# B0 raises the hold uncertainty to 10 ps and tightens the data transition limit to 110 ps. The flow and
+# sign-off select it with STEPPING=B0 in the environment.
+set stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "A0"}]
+if {$stepping ni {A0 B0}} {
+    error "unknown stepping '$stepping'"
+}
+set hold_uncertainty [expr {$stepping eq "B0" ? 10 : 5}]
+set data_transition [expr {$stepping eq "B0" ? 110 : 150}]
+
 # Main clock
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
-set_clock_uncertainty -hold 5 [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Scan shift
 # scan_en is held high while shifting, so every clock gate is open and every flop takes SI
@@ -30,7 +40,7 @@ if {![info exists ::timing_model_view] || !$::timing_model_view} {
 set_load 4 [all_outputs]
 
 # Electrical limits
-set_max_transition 150 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path 60 [get_clocks clk]
 
 # Port budgets

@@ -6,7 +6,16 @@ SHELL := /bin/bash
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT  := $(abspath $(FLOW_DIR)/../..)
 COMMON   := $(PROJECT)/flow/common
-BUILD    ?= $(PROJECT)/build/lds_slice
+# Stepping: A0 builds the slice from its RTL; B0 is the ECO on A0's routed database, in a folder of its own
+STEPPING ?= A0
+A0_BUILD := $(PROJECT)/build/lds_slice
+ifeq ($(STEPPING),B0)
+BUILD    ?= $(PROJECT)/build/lds_slice_b0
+FINAL_INPUT := 6_4_eco.odb
+else
+BUILD    ?= $(A0_BUILD)
+FINAL_INPUT := 6_3_fill.odb
+endif
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -15,7 +24,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CPUS    ?= 7-14
 THREADS ?= 8
 
-export FLOW_DIR PROJECT COMMON BUILD PLATFORM_DIR THREADS
+export FLOW_DIR PROJECT COMMON BUILD PLATFORM_DIR THREADS STEPPING A0_BUILD FINAL_INPUT
 
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/lds_slice/base
 ORFS_REPORTS := $(BUILD)/orfs/reports/asap7/lds_slice/base
@@ -89,13 +98,13 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(COMMON_TCL)
 $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(COMMON_TCL)
 	$(call openroad,6_3_fill,$(FLOW_DIR)/fill.tcl)
 
-# Transition and hold repair on the routed design's own parasitics
-# The final stage does not read it yet: its runs on the slice have not ended clean.
-$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(COMMON_TCL) $(SDC_FILES)
+# B0: hold and transition ECO on A0's routed database, with the B0 constraints
+$(BUILD)/6_4_eco.odb: $(A0_BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(COMMON_TCL) $(SDC_FILES) | $(BUILD)/logs
+	@test "$(STEPPING)" = B0 || { echo "the ECO is the B0 stepping: run it with STEPPING=B0"; exit 1; }
 	$(call openroad,6_4_eco,$(FLOW_DIR)/eco.tcl)
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
-$(BUILD)/final.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(call openroad,7_final,$(FLOW_DIR)/final.tcl) || { rm -f $@; exit 1; }
 	$(call openroad,7_final_shift,$(FLOW_DIR)/final_shift.tcl) || { rm -f $@; exit 1; }
 

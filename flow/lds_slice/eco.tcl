@@ -1,4 +1,4 @@
-# Bank slice transition and hold ECO
+# Bank slice B0 ECO
 
 source $::env(COMMON)/setup.tcl
 source $::env(COMMON)/checks.tcl
@@ -8,9 +8,12 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
+if {$::env(STEPPING) ne "B0"} {
+    error "the ECO runs with the B0 constraints (STEPPING=B0)"
+}
 
-# Read the filled design
-read_db [require_file $build/6_3_fill.odb]
+# Read A0's filled design with the B0 constraints
+read_db [require_file $::env(A0_BUILD)/6_3_fill.odb]
 read_kit_corners {slow fast} [list $kit_dir/lib/NLDM/fakeram7_256x32.lib]
 set ::clock_tree_built 1
 read_sdc_strict $::env(PROJECT)/constraints/lds_slice_func.sdc
@@ -20,7 +23,7 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set block [ord::get_db_block]
 step_time read
 
-# Time the routed design on its extracted parasitics
+# Time A0's routes on their extracted parasitics
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_4_eco_before.spef
 foreach corner {slow fast} {
@@ -35,77 +38,157 @@ proc count_electrical {label} {
     puts "eco: $count electrical violations $label"
     return $count
 }
-report_scene_slack "routed, extracted"
+report_scene_slack "A0 routed, B0 constraints"
 count_electrical before
 step_time extract
 
-# Record each cell's master and place
+# Record each cell's master and place, and each signal net's pins
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+proc is_physical {master} {
+    expr {[$master isFiller] || [string match TAPCELL* [$master getName]]}
+}
 set before [dict create]
+set logic_cells 0
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair slew, capacitance and hold on the routed parasitics
-# The design is routed again below, and a net's slew moves with its new route: at a margin of 10% the
-# five pins over the limit were mended, but a net of 38 loads came out at 163.9 ps. The margin is 25%,
-# so that nets a new route could take past the limit are mended too.
-remove_fillers
-repair_design -slew_margin 25 -cap_margin 25
-repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 2
-
-# Legalize the new and resized cells only
-set fixed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
+    if {![is_physical [$inst getMaster]]} {
+        incr logic_cells
     }
 }
-detailed_placement
-foreach inst $fixed {
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+set change_limit [expr {int(0.03 * $logic_cells)}]
+puts "eco: $logic_cells cells, at most $change_limit may be added or resized"
+step_time record
+
+# Repair transition, capacitance and hold on an incremental global route
+# scan_en is left free so that shift paths get hold repair too. The margins cover the change of a repaired
+# net's slew with its new route, and the 4 to 6 ps by which hold inside the slice reads worse at the top.
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize the new cells around A0's, then let A0's cells make room for the resized ones
+# New buffers may go far from their nets' pins where the rows are full. A resized cell that grew overlaps a
+# neighbour, and the second pass moves one of the two along its row, by 2 um at most.
+set a0_cells {}
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before [$inst getName]]} {
+        lappend a0_cells $inst
+    } else {
+        lappend new_cells $inst
+    }
+}
+foreach inst $a0_cells {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {30 5}
+foreach inst $a0_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {2 0}
+foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 check_legal
 
-# Clear the wires of every signal net
-# The detailed router routes every net that has guides, and routed around the old wires it stood at 776,000
-# violations after its first iteration, while a routed net without guides broke its connectivity check.
-# The whole design is therefore routed again on the repaired placement.
-set changed 0
+# Count the changes against B0's allowance
+# B0 may add or resize 3% of the cells and move no cell of A0 more than 2 um.
+set added 0
+set resized 0
+set worst_move 0
+set dirty [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne \
-            [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed
+    if {[is_physical [$inst getMaster]]} continue
+    if {![dict exists $before $name]} {
+        incr added
+    } else {
+        lassign [dict get $before $name] master location
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$move > $worst_move} {
+            set worst_move $move
+        }
+        if {$master eq [[$inst getMaster] getName] && $move == 0} continue
     }
-}
-set cleared 0
-if {$changed} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set dirty [$net getName] $net
         }
     }
 }
-puts "eco: $changed cells new, resized or moved, wires of $cleared nets cleared"
-step_time repair
-
-# Route globally again, as the global route stage does
-# An incremental global route stopped at congestion (GRT-0232) once 81 buffers had gone in, and every net
-# is routed again anyway.
-if {$changed} {
-    set_global_routing_layer_adjustment M2-M5 0.25
-    pin_access
-    global_route -congestion_iterations 50 -verbose
-    step_time global_route
+set removed 0
+dict for {name record} $before {
+    set master [[ord::get_db] findMaster [lindex $record 0]]
+    if {![is_physical $master] && [$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts [format "eco: %d cells added, %d resized, %d removed, largest move of an A0 cell %.3f um" \
+    $added $resized $removed [ord::dbu_to_microns $worst_move]]
+if {$added + $resized > $change_limit || $removed || $worst_move > [ord::microns_to_dbu 2.0]} {
+    write_db $build/6_4_eco_failed.odb
+    error "the repair breaks B0's allowance"
 }
 
-# Route, where anything changed
+# Clear the wires of the nets that the repair touched
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
+}
+set cleared 0
+dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: [dict size $dirty] nets touched, wires of $cleared cleared"
+global_route -end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
+
+# Clear every other signal net's wires too
+# The detailed router routes every net that has guides. With only the touched nets cleared, it routed the
+# others again around their own old wires and stood at 577,482 violations at 80% of its first iteration.
+# Every net is therefore routed again on the incremental route's guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: wires of $cleared nets cleared in all"
+step_time repair
+
+# Route the cleared nets
 source $::env(COMMON)/route.tcl
-set marker_count [expr {$changed ? [route_rounds 6_4_eco] : 0}]
+set marker_count [route_rounds 6_4_eco]
 
 # Fill the rows again
 set fillers {}
@@ -129,7 +212,7 @@ write_spef $build/6_4_eco_after.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_4_eco_after.spef
 }
-report_scene_slack "after the ECO, extracted"
+report_scene_slack "B0, extracted"
 report_design_area
 count_electrical after
 

@@ -9,8 +9,8 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-# Read the filled design
-read_db [require_file $build/6_3_fill.odb]
+# Read the filled design, or B0's ECO
+read_db [require_file $build/$::env(FINAL_INPUT)]
 read_kit_corners {slow fast} [list $kit_dir/lib/NLDM/fakeram7_256x32.lib]
 set ::clock_tree_built 1
 read_sdc_strict $::env(PROJECT)/constraints/lds_slice_func.sdc
