@@ -88,10 +88,10 @@ gds: $(BUILD)/final.gds
 $(BUILD)/logs:
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 
-# Views of the placed slice, one session a corner
+# Views of the placed and stitched slice, one session a corner
 views: $(PROJECT)/build/top_views/lds_slice.lef
 
-$(PROJECT)/build/top_views/lds_slice.lef: $(SLICE)/4_place.odb $(FLOW_DIR)/slice_views.tcl \
+$(PROJECT)/build/top_views/lds_slice.lef: $(SLICE)/4_1_scan.odb $(FLOW_DIR)/slice_views.tcl \
                                          $(PROJECT)/constraints/lds_slice_func.sdc | $(BUILD)/logs
 	for corner in fast typical slow; do \
 	  CORNER=$$corner VIEWS=$(PROJECT)/build/top_views SLICE=$(SLICE) \

@@ -10,7 +10,9 @@ set corner $::env(CORNER)
 file mkdir $views
 
 # Read one corner alone, so that the view has only its own delays
-read_db [require_file $::env(SLICE)/4_place.odb]
+# The stitched database is read, so that the slices' scan outputs, which the top's RTL takes to its ports,
+# have their arcs.
+read_db [require_file $::env(SLICE)/4_1_scan.odb]
 read_kit_corners [list $corner] [list $kit_dir/lib/NLDM/fakeram7_256x32.lib]
 
 # Time with ideal clocks and placement wires
