@@ -6,7 +6,19 @@ SHELL := /bin/bash
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT  := $(abspath $(FLOW_DIR)/../..)
 COMMON   := $(PROJECT)/flow/common
-BUILD    ?= $(PROJECT)/build/lds
+# Stepping: A0 builds the top from its RTL; B0 is the ECO on A0's routed database, in a folder of its own,
+# on the slices' B0 views and GDS
+STEPPING ?= A0
+A0_BUILD := $(PROJECT)/build/lds
+ifeq ($(STEPPING),B0)
+BUILD       ?= $(PROJECT)/build/lds_b0
+SLICE       ?= $(PROJECT)/build/lds_slice_b0
+SLICE_VIEWS ?= $(PROJECT)/build/lds_slice_b0
+FINAL_INPUT := 6_4_eco.odb
+else
+BUILD       ?= $(A0_BUILD)
+FINAL_INPUT := 6_3_fill.odb
+endif
 RTL_DIR  ?= $(PROJECT)/rtl
 SLICE    ?= $(PROJECT)/build/lds_slice
 
@@ -37,7 +49,7 @@ SLICE_LEF      ?= $(SLICE_VIEWS)/lds_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/lds_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/lds_slice_fast.lib
 
-export FLOW_DIR PROJECT COMMON BUILD RTL_DIR PLATFORM_DIR THREADS
+export FLOW_DIR PROJECT COMMON BUILD RTL_DIR PLATFORM_DIR THREADS STEPPING A0_BUILD FINAL_INPUT
 # Share of the failing endpoints that setup repair works on, at placement, after the tree and at global route.
 # At 0 the stages after placement leave setup repair out, and placement repairs the worst path only.
 SETUP_REPAIR_TNS ?= 20
@@ -135,15 +147,14 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/s
 $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(FLOW_DIR)/setup.tcl
 	$(OPENROAD) $(FLOW_DIR)/fill.tcl 2>&1 | tee $(BUILD)/logs/6_3_fill.log
 
-# Transition and hold repair on the routed design's own parasitics, in place (B0)
-$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
+# B0: hold and transition ECO on A0's routed database, with the B0 constraints
+$(BUILD)/6_4_eco.odb: $(A0_BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES) \
+                      | $(BUILD)/logs
+	@test "$(STEPPING)" = B0 || { echo "the ECO is the B0 stepping: run it with STEPPING=B0"; exit 1; }
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(BUILD)/logs/6_4_eco.log
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
-# The final stage reads the filled design (A0), or with ECO=1 the ECO's (B0)
-ECO ?= 0
-FINAL_INPUT := $(if $(filter 1,$(ECO)),6_4_eco.odb,6_3_fill.odb)
-export FINAL_INPUT
+# The final stage reads the filled design (A0), or the ECO's (B0)
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(FLOW_DIR)/setup.tcl \
                     $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/logs/7_final.log || { rm -f $@; exit 1; }

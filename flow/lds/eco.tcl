@@ -1,10 +1,13 @@
-# LDS top transition and hold ECO
+# LDS top B0 ECO
 
 source $::env(FLOW_DIR)/setup.tcl
+if {$::env(STEPPING) ne "B0"} {
+    error "the ECO runs with the B0 constraints (STEPPING=B0)"
+}
 
-# Read the filled design
+# Read A0's filled design with the B0 constraints and the slices' B0 views
 read_views {slow fast}
-read_db [require_file $build/6_3_fill.odb]
+read_db [require_file $::env(A0_BUILD)/6_3_fill.odb]
 set ::clock_tree_built 1
 read_sdc_strict $func_sdc
 set_kit_parasitics
@@ -13,7 +16,7 @@ set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 step_time read
 
-# Time the routed design on its extracted parasitics
+# Time A0's routes on their extracted parasitics
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_4_eco_before.spef
 foreach corner {slow fast} {
@@ -28,7 +31,7 @@ proc count_electrical {label} {
     puts "eco: $count electrical violations $label"
     return $count
 }
-report_scene_slack "routed, extracted"
+report_scene_slack "A0 routed, B0 constraints"
 count_electrical before
 step_time extract
 
@@ -40,9 +43,16 @@ proc net_pins {net} {
     }
     return [lsort $pins]
 }
+proc is_physical {master} {
+    expr {[$master isFiller] || [string match TAPCELL* [$master getName]]}
+}
 set before [dict create]
+set logic_cells 0
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![is_physical [$inst getMaster]]} {
+        incr logic_cells
+    }
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -50,85 +60,73 @@ foreach net [$block getNets] {
         dict set pins_before [$net getName] [net_pins $net]
     }
 }
+set change_limit [expr {int(0.03 * $logic_cells)}]
+puts "eco: $logic_cells cells, at most $change_limit may be added or resized"
 step_time record
 
-# Repair slew, capacitance and hold in place, on an incremental global route
-# scan_en is left free, as after the tree, so that shift paths get hold repair too. Setup is kept: a delay
-# cell may not take a path's setup slack below zero.
+# Repair transition, capacitance and hold on an incremental global route
+# scan_en is left free so that shift paths get hold repair too. The margins cover the change of a repaired
+# net's slew with its new route.
 remove_fillers
 global_route -start_incremental
-
-# Drive each slice's clock pin from a buffer of its own beside the pin, where the tree stage has not
-# The tree builder hung the four slices of half B on one leaf buffer, and on placement P5b's global routes
-# their clock pins were reached at 655 to 659 ps at the slow corner, against 405 to 439 ps in half A, with
-# 186 ps on that one net at the fast corner. The buffer goes a row into the corridor that the pin faces.
-set row_height 270
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "lds_slice"} continue
-    set name [$inst getName]
-    set pin [[$inst findITerm clk] getBBox]
-    set outline [$inst getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    if {[$pin yMax] >= [$outline yMax]} {
-        set y [expr {[$outline yMax] + $row_height}]
-    } else {
-        set y [expr {[$outline yMin] - 2 * $row_height}]
-    }
-    set suffix [string map {u_slice_ {}} $name]
-    # A layout whose tree stage gave the pin its buffer already keeps it. insert_buffer appends a number to
-    # the name that it is given, so the driver of the pin's net is matched by its leading name.
-    set driven 0
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match slice_clock_buffer_${suffix}* [[$iterm getInst] getName]]} {
-            set driven 1
-        }
-    }
-    if {$driven} {
-        puts "eco: $name already has its clock buffer"
-        continue
-    }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name slice_clock_buffer_$suffix -net_name slice_clock_$suffix
-    puts "eco: clock buffer for $name at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
-}
-
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-# Hold repair that reaches its cell limit (RSZ-0060) keeps what it inserted, and the report below shows the
-# misses left.
-if {[catch {repair_hold_with_delay_cells -hold_margin 5 -setup_margin 0 -max_buffer_percent 10} message]} {
-    set_dont_use $kit_hold_cells
-    puts "eco: hold repair stopped: $message"
-}
+repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize the new and resized cells only
-set fixed {}
+# Legalize the new cells around A0's, then let A0's cells make room for the resized ones
+# New buffers may go far from their nets' pins where the rows are full. A resized cell that grew overlaps a
+# neighbour, and the second pass moves one of the two along its row, by 2 um at most.
+set a0_cells {}
+set new_cells {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend fixed $inst
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $before [$inst getName]]} {
+        lappend a0_cells $inst
+    } else {
+        lappend new_cells $inst
     }
 }
-detailed_placement -max_displacement {200 40}
-foreach inst $fixed {
+foreach inst $a0_cells {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {30 5}
+foreach inst $a0_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_cells {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {2 0}
+foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 check_legal
 
-# Clear the wires of the nets that the repair touched
-# A net is touched when its pins changed or a cell on it is new, resized or moved. The other nets keep their
-# wires, and the detailed router routes only the cleared ones.
+# Count the changes against B0's allowance
+# B0 may add or resize 3% of the cells and move no cell of A0 more than 2 um.
+set added 0
+set resized 0
+set worst_move 0
 set dirty [dict create]
-set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq \
-            [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    incr changed
+    if {[is_physical [$inst getMaster]]} continue
+    if {![dict exists $before $name]} {
+        incr added
+    } else {
+        lassign [dict get $before $name] master location
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        set move [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$move > $worst_move} {
+            set worst_move $move
+        }
+        if {$master eq [[$inst getMaster] getName] && $move == 0} continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -136,6 +134,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set removed 0
+dict for {name record} $before {
+    set master [[ord::get_db] findMaster [lindex $record 0]]
+    if {![is_physical $master] && [$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts [format "eco: %d cells added, %d resized, %d removed, largest move of an A0 cell %.3f um" \
+    $added $resized $removed [ord::dbu_to_microns $worst_move]]
+if {$added + $resized > $change_limit || $removed || $worst_move > [ord::microns_to_dbu 2.0]} {
+    write_db $build/6_4_eco_failed.odb
+    error "the repair breaks B0's allowance"
+}
+
+# Clear the wires of the nets that the repair touched
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -150,16 +163,26 @@ dict for {name net} $dirty {
         incr cleared
     }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $dirty] nets touched, wires of $cleared cleared"
-# The routed design keeps the overflow of its global route, so the incremental route gets few overflow
-# iterations: on P3 it had not ended after 40 minutes with the default count.
-global_route -end_incremental -congestion_iterations 3 -allow_congestion \
-    -congestion_report_file $reports/6_4_eco_congestion.rpt
+puts "eco: [dict size $dirty] nets touched, wires of $cleared cleared"
+global_route -end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
+
+# Clear every other signal net's wires too
+# The detailed router routes every net that has guides. On the slice, with only the touched nets cleared, it
+# routed the others again around their own old wires and stood at 577,482 violations at 80% of its first
+# iteration.
+# Every net is therefore routed again on the incremental route's guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: wires of $cleared nets cleared in all"
 step_time repair
 
 # Route the cleared nets
 source $::env(COMMON)/route.tcl
-set marker_count [expr {$changed ? [route_rounds 6_4_eco 0] : 0}]
+set marker_count [route_rounds 6_4_eco]
 
 # Fill the rows again
 set fillers {}
@@ -173,24 +196,18 @@ check_supplies {VDD VSS}
 step_time fill
 
 # Check the routes and time the result
-# ROUTE_ALLOW_MARKERS=1 lets a first pass, whose routed database already holds markers, go on to sign-off.
 puts "eco: $marker_count DRC markers"
-if {![design_is_routed]} {
+if {![design_is_routed] || $marker_count} {
     write_db $build/6_4_eco_failed.odb
-    error "the ECO's routing left unrouted nets"
-}
-if {$marker_count && !$::env(ROUTE_ALLOW_MARKERS)} {
-    write_db $build/6_4_eco_failed.odb
-    error "the ECO's routing left $marker_count DRC markers"
+    error "the ECO's routing left $marker_count DRC markers or unrouted nets"
 }
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_4_eco_after.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_4_eco_after.spef
 }
-report_scene_slack "after the ECO, extracted"
+report_scene_slack "B0, extracted"
 report_design_area
-report_cell_mix
 count_electrical after
 
 write_db $build/6_4_eco.odb

@@ -120,6 +120,28 @@ foreach inst [$block getInsts] {
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+
+# Keep the slice centre pairs out of the corridor
+# Half B's near and far data cross the corridor between the slice rows on M7 at the slices' bus edges, and
+# on placement P7 the pair over half B's west column stood in the middle of that crossing (M7 overflow 530,
+# against 210 on P6 without the pairs). The pairs are needed only over the slices' M6 pins.
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lds_slice"} continue
+    set box [$inst getBBox]
+    dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] [list [$box yMin] [$box yMax]]
+}
+set half_window [ord::microns_to_dbu 0.9]
+dict for {centre spans} $columns {
+    set spans [lsort -integer -index 0 $spans]
+    for {set k 1} {$k < [llength $spans]} {incr k} {
+        set gap_y0 [lindex $spans [expr {$k - 1}] 1]
+        set gap_y1 [lindex $spans $k 0]
+        if {$gap_y1 <= $gap_y0} continue
+        lappend strap_blocks [odb::dbObstruction_create $block [$tech findLayer M7] \
+            [expr {$centre - $half_window}] $gap_y0 [expr {$centre + $half_window}] $gap_y1]
+    }
+}
 pdngen
 foreach obstruction $strap_blocks {
     odb::dbObstruction_destroy $obstruction
