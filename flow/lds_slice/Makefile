@@ -11,7 +11,7 @@ STEPPING ?= A0
 A0_BUILD := $(PROJECT)/build/lds_slice
 ifeq ($(STEPPING),B0)
 BUILD    ?= $(PROJECT)/build/lds_slice_b0
-FINAL_INPUT := 6_4_eco.odb
+FINAL_INPUT := 6_5_eco.odb
 else
 BUILD    ?= $(A0_BUILD)
 FINAL_INPUT := 6_3_fill.odb
@@ -53,7 +53,7 @@ scan: $(BUILD)/4_1_scan.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_1_grt.odb
 route: $(BUILD)/6_3_fill.odb
-eco: $(BUILD)/6_4_eco.odb
+eco: $(BUILD)/6_5_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/lds_slice.lef
@@ -102,6 +102,10 @@ $(BUILD)/6_3_fill.odb: $(BUILD)/6_2_route.odb $(FLOW_DIR)/fill.tcl $(COMMON_TCL)
 $(BUILD)/6_4_eco.odb: $(A0_BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(COMMON_TCL) $(SDC_FILES) | $(BUILD)/logs
 	@test "$(STEPPING)" = B0 || { echo "the ECO is the B0 stepping: run it with STEPPING=B0"; exit 1; }
 	$(call openroad,6_4_eco,$(FLOW_DIR)/eco.tcl)
+
+# B0: Vt swaps of the drivers still over the transition limit, on the ECO's routes
+$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/eco_vt.tcl $(COMMON_TCL) $(SDC_FILES)
+	$(call openroad,6_5_eco,$(FLOW_DIR)/eco_vt.tcl)
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)

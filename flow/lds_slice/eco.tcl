@@ -71,43 +71,57 @@ set change_limit [expr {int(0.03 * $logic_cells)}]
 puts "eco: $logic_cells cells, at most $change_limit may be added or resized"
 step_time record
 
-# Repair transition, capacitance and hold on an incremental global route
-# scan_en is left free so that shift paths get hold repair too. The margins cover the change of a repaired
-# net's slew with its new route, and the 4 to 6 ps by which hold inside the slice reads worse at the top.
+# Route A0 globally and time it on the global routes
+# The repair then times the nets that it makes on their own global routes. On A0's extracted routes alone it
+# timed them with wire-load models (EST-0027), and after the detailed route a first trial read hold at
+# -1.1 ps and 36 pins up to 148 ps; every net is routed again below, so every net is timed on its global
+# route here, as at A0's global route stage.
 remove_fillers
+set_global_routing_layer_adjustment M2-M5 0.25
+pin_access
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+report_scene_slack "A0 global routes, B0 constraints"
+count_electrical global_route
+step_time global_route
+
+# Repair transition, capacitance and hold on an incremental global route
+# scan_en is left free so that shift paths get hold repair too. The margins cover the change from global to
+# detailed routes (A0 lost 3 ps of hold there). They are kept small because every net they reach costs a cell
+# of B0's allowance.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -hold -hold_margin 6 -setup_margin 5 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new cells around A0's, then let A0's cells make room for the resized ones
 # New buffers may go far from their nets' pins where the rows are full. A resized cell that grew overlaps a
 # neighbour, and the second pass moves one of the two along its row, by 2 um at most.
-set a0_cells {}
-set new_cells {}
+set a0_names {}
+set new_names {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $before [$inst getName]]} {
-        lappend a0_cells $inst
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        set a0_names [linsert $a0_names end $name]
     } else {
-        lappend new_cells $inst
+        set new_names [linsert $new_names end $name]
     }
 }
-foreach inst $a0_cells {
-    $inst setPlacementStatus LOCKED
+proc set_status {names status} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        [$block findInst $name] setPlacementStatus $status
+    }
 }
+puts "eco: [llength $new_names] new cells to legalize among [llength $a0_names] of A0"
+set_status $a0_names LOCKED
 detailed_placement -max_displacement {30 5}
-foreach inst $a0_cells {
-    $inst setPlacementStatus PLACED
-}
-foreach inst $new_cells {
-    $inst setPlacementStatus LOCKED
-}
+set_status $a0_names PLACED
+set_status $new_names LOCKED
 detailed_placement -max_displacement {2 0}
-foreach inst $new_cells {
-    $inst setPlacementStatus PLACED
-}
+set_status $new_names PLACED
 check_legal
 
 # Count the changes against B0's allowance

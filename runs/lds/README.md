@@ -433,6 +433,67 @@ congestion-map`, red: overflowing gcells; grey: slices):
 
 ![P6's global-route overflow over the slices](lds_grt_congestion.png)
 
+## Runs P7 and P8: drain flags registered, slice chains in the RTL, slice centre feeds (3483386, e4ed174)
+
+P7 is the whole top from an empty build folder with three changes over P6:
+the mode control reads the drain flags a cycle late (849991c), the RTL carries
+the slices' scan chains to their own port pairs (3483386), and the grid feeds
+each slice column at its centre with an M7 VDD and VSS pair and halves the M9
+pitch to 16.2 um (3483386). Eight threads on cores 0 to 7, the stage settings
+of P6. The first start stopped in placement: the reset-gated output search
+took the slices, whose scan outputs now reach ports, for gates (`place: 20
+reset-gated outputs found, 4 expected`), and skips blocks since e4ed174.
+
+| Stage | Time | P7 | P6 |
+|---|---|---|---|
+| Placement, setup repair | 1,298 s | -784.8 -> -197.2 ps, TNS -125,468.5 ps over 1,555 endpoints | -861.6 -> -74.7 ps, TNS -32,887.5 ps over 1,079 |
+| Clock tree and hold repair | 1,577 s | setup -345.1 ps, hold +9.1 ps (slow) and +1.8 ps (fast); 7,714 hold cells, 6.4% of cell area; 80,031 cells, 12,255.4 um2 | setup -201.4 ps, hold -3.7 / -36.2 ps |
+| Global route | 3,289 s | overflow 933 (M7 530, M6 202, M5 142); setup -390.5 ps, hold -78.7 / -78.8 ps; 3,480 electrical | overflow 487; setup -391.2 ps, hold -112.8 / -122.4 ps |
+
+The slice `idle` to `ready_q` paths, P6's worst (-391.2 ps at global route),
+are gone from the list. P7's worst placed paths are the front end's own, in
+`u_fe_a`: `old_bank[11]` to `stall_n` (-197.2 ps, 25 levels, 191 um) and the
+mode copy `paired` to `atomic_odd_n`, `pass_open` and `left_banks` (-187.0 ps,
+31 levels, 289 um). The front end's RTL is P6's, so its placement alone moved
+these paths by more than 100 ps: the placed slack of the front ends is not
+stable from run to run, and P6's -74.7 ps was the best of the runs at this
+RTL. At global route `rst_n` into `u_fe_b`'s input register leads (-390.5 ps,
+520 um, the register's load enable), then `u_fe_a/paired` to `pass_open`
+(-369.0 ps).
+
+The overflow doubled on M7, most of it at the mouth of half B's west column
+in the corridor, where the new M7 centre pair of that column crosses the
+corridor in the middle of half B's buses:
+
+![P7's global-route overflow over the slices](lds_p7_grt_congestion.png)
+
+The pairs are needed only over the slices' M6 pins, so since 2414104 they are
+cut over the corridor. Sign-off's drop script, with its inputs of `lds_p6`, on
+P6's placement with each grid rebuilt:
+
+| Grid | VDD | VSS |
+|---|---|---|
+| P6: M9 every 32.4 um, no centre pairs | 5.84% | 4.87% |
+| M9 every 16.2 um, no centre pairs | 5.04% | 4.38% |
+| Centre pairs, M9 every 32.4 um | 2.10% | 2.40% |
+| Centre pairs and M9 every 16.2 um (P7) | 1.63% | 1.48% |
+| The same, pairs cut over the corridor | 1.63% | 1.63% |
+| P7's placement, P7's grid | 1.29% | 1.48% |
+
+These are estimates: the instance powers are those of `lds_p6`'s routed
+netlist, matched by name, so cells that P6 does not have draw nothing.
+
+P8 is P7's placement stage with a front end whose decode places each lane
+before the input register, with registered closed-bank vectors, one
+operation-block term in the pass select and a front-end copy of the old hits
+for the lane bus (four threads on cores 8 to 11). A lockstep run of the whole
+top against the previous front end (3 x 25,000 cycles, random traffic, mode
+writes and resets of both domains) showed no difference at the ports, and the
+testbench and the four-state check passed. Placed, it read -189.4 ps with TNS
+-184,346.4 ps over 1,714 endpoints, against P7's -197.2 and -125,468.5 ps: the
+worst path became the old beat's load enable (`u_fe_b/old_pending[0]` to
+`old_row`, 29 levels, 602 um). It gained nothing, so that RTL was not taken.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
