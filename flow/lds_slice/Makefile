@@ -104,8 +104,9 @@ $(BUILD)/6_4_eco.odb: $(A0_BUILD)/6_3_fill.odb $(FLOW_DIR)/eco.tcl $(COMMON_TCL)
 	$(call openroad,6_4_eco,$(FLOW_DIR)/eco.tcl)
 
 # B0: Vt swaps of the drivers still over the transition limit, on the ECO's routes
-$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/eco_vt.tcl $(COMMON_TCL) $(SDC_FILES)
+$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb $(FLOW_DIR)/eco_vt.tcl $(FLOW_DIR)/eco_vt_apply.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(call openroad,6_5_eco,$(FLOW_DIR)/eco_vt.tcl)
+	$(call openroad,6_5_eco_apply,$(FLOW_DIR)/eco_vt_apply.tcl)
 
 # The final database, DEF, netlist and SPEF, then shift timing on them
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_INPUT) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/final_shift.tcl $(COMMON_TCL) $(SDC_FILES)

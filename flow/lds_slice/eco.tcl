@@ -221,6 +221,9 @@ if {![design_is_routed] || $marker_count} {
     write_db $build/6_4_eco_failed.odb
     error "the ECO's routing left $marker_count DRC markers or unrouted nets"
 }
+
+# Write the database before extraction, which drops the router's patches
+write_db $build/6_4_eco.odb
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_4_eco_after.spef
 foreach corner {slow fast} {
@@ -229,6 +232,4 @@ foreach corner {slow fast} {
 report_scene_slack "B0, extracted"
 report_design_area
 count_electrical after
-
-write_db $build/6_4_eco.odb
 step_time write

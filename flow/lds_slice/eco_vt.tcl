@@ -1,4 +1,4 @@
-# Bank slice B0 Vt swaps
+# Bank slice B0 Vt swaps, the choice
 
 source $::env(COMMON)/setup.tcl
 source $::env(COMMON)/checks.tcl
@@ -19,9 +19,9 @@ read_sdc_strict $::env(PROJECT)/constraints/lds_slice_func.sdc
 set_kit_parasitics
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/6_5_eco_before.spef
+write_spef $build/6_5_eco.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_5_eco_before.spef
+    read_spef -corner $corner $build/6_5_eco.spef
 }
 step_time read
 
@@ -45,7 +45,11 @@ set violators [slew_violators before]
 # Swap each violating net's driver to its SLVT twin
 # A twin has the same footprint and pins, so the routes stand as they are, and the stronger drive takes the
 # few picoseconds that the re-route left over the limit.
-set swapped {}
+# Choose each violating net's driver for its SLVT twin
+# A twin has the same footprint and pins, so the routes stand as they are, and the stronger drive takes the
+# few picoseconds that the re-route left over the limit. The swaps are applied in a session of their own,
+# because extraction drops the router's patches from the database held here.
+set swaps [dict create]
 foreach pin_name $violators {
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
@@ -53,18 +57,14 @@ foreach pin_name $violators {
         set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
         set name [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)[LR]$} $name -> stem]} continue
-        set twin [[ord::get_db] findMaster ${stem}SL]
-        if {$twin eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} continue
-        $inst swapMaster $twin
-        lappend swapped [$inst getName]
-        puts "eco: [$inst getName] $name -> [$twin getName]"
+        if {[[ord::get_db] findMaster ${stem}SL] eq "NULL"} continue
+        dict set swaps [$inst getName] ${stem}SL
+        puts "eco: [$inst getName] $name -> ${stem}SL"
     }
 }
-puts "eco: [llength $swapped] drivers swapped to SLVT"
-step_time swap
-
-# Time the result on the same routes
-report_scene_slack "B0 after the Vt swaps, extracted"
-slew_violators after
-write_db $build/6_5_eco.odb
-step_time write
+set channel [open $build/6_5_eco_swaps.txt w]
+dict for {name master} $swaps {
+    puts $channel "$name $master"
+}
+close $channel
+puts "eco: [dict size $swaps] drivers to swap to SLVT"
