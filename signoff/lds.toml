@@ -33,9 +33,9 @@ lib = { slow = "$slice_views/lds_slice_slow.lib", fast = "$slice_views/lds_slice
 # scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched by location after placement; the RTL ties each slice's scan inputs low, and the stitching joins them to the top's chains"
+reason = "scan flops are swapped in at the floorplan and stitched by location after placement; the RTL carries only the slices' chains to their ports"
 
 # Reset of the clk domain, from a reset register beside the block. It gates both cores' ready and return
 # outputs, so the outside keeps less than the cores' share.
