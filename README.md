@@ -13,20 +13,20 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 The design is not signed off. The slice is signed off (SIGNOFF PASS, run
 `lds_slice_rec`): its layout with every pin on M3 and a 25% transition margin
 at global routing, rebuilt from an empty build folder by the committed flow.
+Its B0 stepping, the hold and transition ECO on that routed database, is
+scripted and built (`make slice-b0`): 2.87% of the cells added or resized, no
+cell moved over 0.81 um, setup +9.7 ps, hold +3.5 ps with B0's 10 ps
+uncertainty and no pin over B0's 110 ps in the flow's own timing; its
+sign-off run is `lds_slice_b0` (see Status).
 
-The top has a routed layout of the current RTL and its GDS (run P6, A0): the whole top was built from an empty build folder on the
-signed-off slice and routed with the detailed router capped at two passes,
-leaving 16,091 markers, with setup at -411.0 ps and hold at -126.0 ps on the
-extracted routes: no repair has run on it since the clock tree's. Its
-sign-off run `lds_p6` (every check, started at 9ceab40) had passed lock,
-size, design, structure, bench, coverage, placement, crossings, grid, gate
-simulation (24 runs on the routed netlist), macros, mutants, power,
-parasitics, corners, sdc, constrained and exceptions when this was written,
-and left open slack, electrical, clocks, LVS (1,208 shorts from the router's
-markers), drop (5.84% on VDD against 2%) and equivalence and RTL (the slices'
-16 scan inputs, stitched after synthesis, are not yet listed as inserted);
-routing, DRC, levels and record were still running. The figures below name
-the runs that made them.
+The top is routed but not closed. Run P6 (RTL 9d0a602) is the routed top with
+GDS whose sign-off run `lds_p6` is recorded: setup -411.0 ps and hold
+-126.0 ps on its extracted routes, 16,091 router markers after two passes.
+Run P7 is the top at the current RTL (the drain flags registered, the slice
+chains carried by the RTL, the slice centre feeds), placed at -197.2 ps and
+routed through the same stages. The front ends' paths in their long strips
+and the routing at the corridor's mouths are what keep the top open. The
+figures below name the runs that made them.
 
 ## Documents
 
@@ -75,7 +75,8 @@ steps side by side on fixed cores and prints a summary line:
 | `make xcheck` | Four-state reset check and directed bank testbench |
 | `make model` | Murphi models, each under five minutes (outside CI) |
 | `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
-| `make -C flow/lds_slice eco`, `make -C flow/lds eco` | Transition and hold ECO on the routed database (`6_4_eco.odb`); `make -C flow/lds final ECO=1` reads it in place of `6_3_fill.odb` (B0); not yet run to its end on the top |
+| `make slice-b0`, `make b0-allowance` | The slice's B0 stepping: `make -C flow/lds_slice eco final gds views STEPPING=B0` on A0's routed slice into `build/lds_slice_b0`, then the allowance check (3% of cells changed, no A0 cell moved over 2 um) and its planted fault |
+| `make -C flow/lds eco final gds STEPPING=B0` | The top's B0 stepping on A0's routed top and the slices' B0 views, into `build/lds_b0`; not yet run |
 | `make place` | Top through placement on the placed slice's views |
 | `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS; `GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1` let a first pass go on with overflow and markers, `ROUTE_ITERATIONS`, `GRT_ITERATIONS`, `GRT_REPAIR_ROUNDS` and `CLOCK_LAYERS` set the routing stages |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
@@ -94,9 +95,14 @@ Figures come from the runs named beside them. A run named by a folder is a
 |---|---|---|---|
 | Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +10.5 ps (M3 pins, 25% transition margin); +13.1 ps on the same flow taken up at an earlier tree | `lds_slice_rec` (SIGNOFF PASS) at 682fdb9; `slice_s6b` (SIGNOFF PASS) at b419383 |
 | Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +11.9 ps; +13.7 ps in `slice_s6b` | `lds_slice_rec`; `slice_s6b` |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | run P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
-| Hold at FF, top | 0 | P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | run P6; top placements P3, P4 and P5 |
+| Setup at SS, slice, B0 | 909 ps, slack 0 | +9.7 ps (flow's final stage) | `make slice-b0` at 0fe3314 |
+| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +3.5 ps (flow's final stage) | `make slice-b0` at 0fe3314 |
+| Transition, slice, B0 | 110 ps | no pin over the limit (flow's final stage) | `make slice-b0` at 0fe3314 |
+| B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 455 added, 22 resized (2.87%), largest move 0.810 um | `make b0-allowance` at 0fe3314 |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
+| Hold at FF, top | 0 | P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P7 and P6; top placements P3, P4 and P5 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
+| Static drop, top share | 2% per rail | P7: 2.005% VDD, 2.069% VSS, in the corridor; P6: 5.84% and 4.87% at the slices | `lds_p7`, `lds_p6` |
 | Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `lds_slice_rec` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
 | Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, e9fe132 |
@@ -107,7 +113,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Keep-out | 30 x 30 um, all layers, on the seam | 30.024 x 30.240 um, all layers, on the seam | top floorplan P2 |
 | Outline | about twice as wide as tall | 526.176 x 199.800 um, 2.63 | top floorplan P2, b8ede6a |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
-| Global route, top | no overflow before detailed routing | P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P3: 612 | run P6 and P3's global route (`runs/lds/README.md`) |
+| Global route, top | no overflow before detailed routing | P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P7: 933 (M7 530), with the centre pair in the corridor; P3: 612 | runs P6, P7 and P3's global route (`runs/lds/README.md`) |
 | SLVT share | at most 28% of cells per level | slice 18.77%; top 6.50% routed (A0) | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec` and run P6 |
 | Hold buffers | under 8% of cell area per level | slice 7.44%; top 6.48% routed (7,901 hold cells, with hold missed by 126.0 ps: no repair after the tree); 7.99% on P3's tree with BUFx2 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec` and run P6; P3's tree |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `lds_slice_rec` |
@@ -115,7 +121,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on P6's stitched top (RTL 9d0a602, flow 682fdb9), 673 s; P5's earlier |
 | Coverage | 90% of lines and branches | 100% of 829 lines and 197 branches | `--only coverage` in CI on a clean clone of 22bc2dc |
 | Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full2` |
-| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%, one proved equivalent) and 18 of 20 (90%); survivors 30 and 100 add an SRAM read whose word nothing uses, and 96 holds the old beat's gate open, whose flops still load only by their exact enable at D, so none changes what the specification defines; 27 and 108 of earlier draws are killed by checks of ebf3a4d and 8bec8a8 | `--only mutants` in CI on a clean clone of 22bc2dc |
+| Testbench mutants, top | 85% overall, 70% control | 28 of 30 (93.3%, one proved equivalent) and 18 of 20 (90%); survivors 30 and 100 add an SRAM read whose word nothing uses, 96 holds the old beat's gate open, whose flops still load only by their exact enable at D, and 27 (a bank's busy stuck at 0) only lets ready rise up to two cycles sooner after a mode change, never before the interface allows, so none changes what the specification defines; 108 is killed by the check of 8bec8a8 | `--only mutants` at 849991c (`mut_mode`) |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
 | Four-state reset check | no unknown control output | pass | `scripts/xcheck.sh` in CI |
 
@@ -147,8 +153,21 @@ Closed:
   (9d0a602), each checked by a lockstep run against the previous front end,
   the testbench and the four-state check.
 - Checks on the mode change against the write-backs owed on one SRAM
-  (ebf3a4d, mutant 27) and on claim ties under a full write buffer (8bec8a8,
-  mutant 108, seen failing on the mutant applied by hand).
+  (ebf3a4d) and on claim ties under a full write buffer (8bec8a8, mutant 108,
+  seen failing on the mutant applied by hand).
+- The mode control reads the drain flags a cycle late and waits until the
+  request has differed from the applied mode for two cycles (849991c), which
+  removes the single-cycle wire from each slice's `idle` to both front ends'
+  `ready`; the testbench, the four-state check and the mutation run pass.
+- Equivalence with the synthesized netlist and the comparison with the RTL
+  pass on P7's routed top (`lds_p7_equiv`, with `scan_en` held at 0): the RTL
+  carries the slices' chains to their own port pairs since 3483386, which
+  the stitching keeps.
+- The slice's B0 stepping: the hold and transition ECO on A0's routed slice,
+  scripted (`make slice-b0`), with 455 cells added and 22 resized (2.87% of
+  16,638), no A0 cell moved over 0.81 um, 0 DRC markers, setup +9.7 ps, hold
+  +3.5 ps with the 10 ps uncertainty and no pin over 110 ps in the flow's own
+  timing; its sign-off run is below.
 - The top routed at the current RTL from an empty build folder (run P6),
   with fill, final views and GDS; on it, gate simulation (24 runs), power,
   structure, crossings, placement, grid and macros pass in `lds_p6`, and all
@@ -159,38 +178,43 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- The top misses timing. Run P6 (RTL 9d0a602, flow 682fdb9) reads -74.7 ps
-  placed against the -45 ps target (`u_fe_a/old_bank` to the lane data, 24
-  levels, and `rst_n` to `u_fe_b`'s input register), -201.4 ps after the tree
-  and -411.0 ps on the extracted routes. The worst routed paths are single-cycle
-  wires across the die that the RTL does not register at the slice's edge:
-  each slice's `idle` into both front ends' `ready_q` (-411.0 ps, 478 um) and
-  the far crossbars' `far_hit` across the spine into the slices (-341.3 ps,
-  423 um); the front ends' own logic follows (`stall_n` to the lane data,
-  -302.8 ps). These need RTL changes. Hold reads -126.0 ps at the fast corner,
-  on scan links whose capture clocks pass long-wire buffers on tree nets, and
-  7,648 pins exceed the transition limit: the ECO stage that repairs both on
-  the routed database (B0, `make -C flow/lds eco`, then `ECO=1` for the final
-  stage) has not yet been run to its end on any top.
-- The top has no clean route. P6's global route ends with 487 of overflow
-  (M7 210, M6 205, M5 53) at the mouths of half B's bus edges next to the
-  spine, and its detailed route, capped at two passes, left 16,091 markers,
-  7,814 of them on M2 in the front ends' strips at 66.8% utilization. The
-  outline is 2.63 times as wide as tall.
-- The top's static drop reads 5.84% on VDD and 4.87% on VSS at `u_slice_a0`
-  against 2% (`lds_p6`): the M8/M9 mesh is not yet sized for the slices'
-  current.
-- Equivalence and the RTL comparison stop on the slices' 16 scan inputs, which
-  the stitching connects after synthesis; they are not yet listed as
-  inserted in `signoff/lds.toml`.
-- Three mutant survivors of the top's draw at 22bc2dc (30, 96 and 100) change
-  nothing the specification defines, but the tool's proof does not settle them.
+- The top misses timing. The best placement is still P6's (RTL 9d0a602):
+  -74.7 ps against the -45 ps target, -411.0 ps on its extracted routes. P7
+  (3483386 with e4ed174, the same front end) placed at -197.2 ps and P8 (a
+  front end that places the lanes before the input register) at -189.4 ps:
+  the front ends' own paths in their 34 um strips (`old_bank` to `stall_n`,
+  the mode copy `paired` to `pass_open` and `left_banks`, 25 to 33 levels and
+  200 to 600 um of wire) move by more than 100 ps from one placement to the
+  next. The slices' `idle` into both `ready_q`, P6's worst routed paths, are
+  gone since the drain flags are registered (849991c); on P7's global route
+  the worst are `rst_n` into `u_fe_b`'s input register (-390.5 ps, 520 um) and
+  the front end's `paired` to `pass_open` (-369.0 ps). The far crossbars'
+  `far_hit` into the slices (-341.3 ps on P6) loses about 220 ps to the
+  slice's far input clock gate, whose clock arrives at the top of the slice's
+  tree while the crossbar's flops are clocked with the slices' registers.
+- The top has no clean route. P6's global route ended with 487 of overflow
+  and P7's with 933, most of it at the mouths of half B's bus edges in the
+  corridor (P7's M7 centre pair crossed them there; since 2414104 it stops at
+  the corridor); the detailed route, capped at two passes, leaves about 16,000
+  markers, most on M2 in the front ends' strips. The outline is 2.63 times as
+  wide as tall.
+- The top's static drop reads 2.005% on VDD and 2.069% on VSS on P7
+  (`lds_p7`) against 2%, down from 5.84% and 4.87% on P6: the slices are fed
+  at their column centres and M9 runs every 16.2 um. The worst cells now sit
+  in the corridor between the slice rows, where the rails reach the M5 straps
+  every 10.8 um; an M8 pair along the corridor changed nothing in sign-off's
+  drop script on P7's final database.
+- The top's B0 stepping (`make -C flow/lds eco final gds STEPPING=B0`) has not
+  been run: A0 of the top is not closed.
+- Four mutant survivors of the top's draw at 849991c (27, 30, 96 and 100)
+  change nothing the specification defines, but the tool's proof does not
+  settle them.
 - The claim-tie check bounds the near core's wait at 24 cycles where the RTL
   gives 12; by the mutant's trace a tie that legitimately favoured the far core
   would give about 23, a case the traffic never produced, so the bound has
   little margin.
-- RTL freeze is not declared: the routed top's worst paths above call for RTL
-  changes at the slice edge and in the front end.
+- RTL freeze is not declared: the front end's paths above call for RTL and
+  floorplan changes.
 
 ## Figures and commits
 
@@ -199,14 +223,19 @@ builds from an empty build folder at 682fdb9 (slice RTL unchanged since
 6e51fdb, M3 pins, 25% transition margin) and its sign-off run
 `lds_slice_rec`, whose figures stand in `runs/signoff.csv`; `slice_s6b`'s
 figures, of the same flow taken up at bb91c27's clock tree, are given beside
-them. The routed top's figures come from run P6: the top built from an empty
-build folder at 682fdb9 (RTL 9d0a602) on that slice's views, eight threads on
-fixed cores, with the commands in `runs/lds/README.md`, and its sign-off run
-`lds_p6`, started at 9ceab40; the own checks (`scripts/cell_mix.tcl`,
-`scripts/scan_shift.sh`, `scripts/flat_timing.sh`) ran on the same databases.
-Earlier figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow
-004a780) and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The
-testbench figures come from `signoff run signoff/lds.toml --only
-lock,design,bench` at e9fe132, and the same run at 9d0a602's tree
-(`bench_fe4`) gave the same figures; the top's mutant and coverage figures
-come from CI on a clean clone of 22bc2dc.
+them. The slice's B0 figures come from `make slice-b0` at 0fe3314 on that
+layout (seven threads) and its sign-off run `lds_slice_b0`. The routed top's
+sign-off figures come from run P6: the top built from an empty build folder at
+682fdb9 (RTL 9d0a602) on the slice's views, eight threads on fixed cores, with
+the commands in `runs/lds/README.md`, and its sign-off run `lds_p6`, started
+at 9ceab40; the own checks (`scripts/cell_mix.tcl`, `scripts/scan_shift.sh`,
+`scripts/flat_timing.sh`) ran on the same databases. Run P7 is the top at
+3483386 with the placement fix of e4ed174 and the grid of 3483386 (its centre
+pairs still cross the corridor, which 2414104 changed), built the same way;
+P8 is P7's placement stage with another front end, at four threads. Earlier
+figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
+and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
+figures come from `signoff run signoff/lds.toml --only lock,design,bench` at
+e9fe132, and the same run at 849991c and 3483386 gave the same figures; the
+top's mutant figures come from the run at 849991c (`mut_mode`) and its
+coverage from CI on a clean clone of 22bc2dc.

@@ -449,6 +449,8 @@ reset-gated outputs found, 4 expected`), and skips blocks since e4ed174.
 | Placement, setup repair | 1,298 s | -784.8 -> -197.2 ps, TNS -125,468.5 ps over 1,555 endpoints | -861.6 -> -74.7 ps, TNS -32,887.5 ps over 1,079 |
 | Clock tree and hold repair | 1,577 s | setup -345.1 ps, hold +9.1 ps (slow) and +1.8 ps (fast); 7,714 hold cells, 6.4% of cell area; 80,031 cells, 12,255.4 um2 | setup -201.4 ps, hold -3.7 / -36.2 ps |
 | Global route | 3,289 s | overflow 933 (M7 530, M6 202, M5 142); setup -390.5 ps, hold -78.7 / -78.8 ps; 3,480 electrical | overflow 487; setup -391.2 ps, hold -112.8 / -122.4 ps |
+| Detailed route, two passes | 5,632 s | 50,188 markers after the first pass, 18,277 after the second | 50,113 and 16,091 |
+| Final, extracted (func), A0 | 711 s | setup -420.9 ps (slow, `rst_n` into `u_fe_b/in_data`), hold -99.8 ps (slow) and -102.8 ps (fast, `u_fe_b/in_data[46]` into the beat buffer); 7,856 electrical; 80,031 cells, 12,255.4 um2; SLVT 6.5% of cells, hold cells 6.4% of cell area | setup -411.0 ps, hold -118.8 / -126.0 ps, 7,648 electrical |
 
 The slice `idle` to `ready_q` paths, P6's worst (-391.2 ps at global route),
 are gone from the list. P7's worst placed paths are the front end's own, in

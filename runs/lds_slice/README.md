@@ -119,6 +119,42 @@ and the routed picture beside this record are of this layout
 database: SLVT 18.77% of 16,630 cells, hold buffers 7.44% of cell area (2,230
 buffers, 163.0 um2).
 
+## B0 stepping (run lds_slice_b0)
+
+B0 raises the hold uncertainty to 10 ps and tightens the data transition limit
+to 110 ps, with A0's clock tree, macros, pins, grid and RTL frozen, at most 3%
+of the cells added, resized or Vt-swapped and no A0 cell moved over 2 um. The
+SDCs take `STEPPING=B0`, and `make slice-b0` runs the ECO on A0's routed
+database (`lds_slice_rec`'s layout) into `build/lds_slice_b0`: `eco.tcl`
+(`6_4_eco.odb`), `eco_vt.tcl` (`6_5_eco.odb`), then the final stage, GDS and
+views. Three threads for the first trial, seven for the run below.
+
+| Stage | Setup, slow | Hold, fast | Pins over 110 ps |
+|---|---|---|---|
+| A0's extracted routes, B0 constraints | +11.2 ps | +6.9 ps | 312 violations |
+| A0's global routes, B0 constraints | +14.8 ps | +9.5 ps | 113 violations |
+| Repair (15% transition margin, 6 ps hold margin) | | | 440 buffers in 225 nets, 21 resized, 15 hold buffers |
+| Detailed route of every net, 2,454 s | +9.7 ps | +3.5 ps | 2 pins (111.4 and 111.0 ps) |
+| SLVT twin for their driver (`_13734_`, OR4x1) | +9.7 ps | +3.5 ps | 0 |
+
+`scripts/eco_allowance.tcl` on A0's and B0's final databases (`make
+b0-allowance`): 455 cells added and 22 resized of 16,638 (2.87%, at most 499),
+none removed, the largest move of an A0 cell 0.810 um; its copy with one cell
+moved 3 um fails.
+
+A first trial repaired on A0's extracted routes. The nets that the repair
+made had no parasitics there (`EST-0027 no estimated parasitics. Using wire
+load models.`), and after the re-route hold read -1.1 ps and 36 pins reached
+148 ps. The repair now times every net on a global route of A0, as A0's own
+global-route stage does. Routing only the touched nets did not work: the
+detailed router took every net with guides and routed them again around their
+own old wires, and stood at 577,482 violations at 80% of its first iteration,
+so the stage clears every signal net and routes it again on the incremental
+route's guides (0 markers). The legalizer placed new cells around A0's, then
+let A0's cells make room for the 21 resized ones along their rows.
+
+![B0 slice, routed](lds_slice_b0_routed.png)
+
 ## Sign-off
 
 | Check | Result |
