@@ -153,6 +153,30 @@ so the stage clears every signal net and routes it again on the incremental
 route's guides (0 markers). The legalizer placed new cells around A0's, then
 let A0's cells make room for the 21 resized ones along their rows.
 
+The first build of this layout wrote the ECO's database after extracting it,
+which drops the router's patches: `lds_slice_b0`'s LVS then found `29 wires,
+vias or pins of the database are missing from the GDS`, and the B0 DEF held
+962 patches against A0's 30,109. The ECO now writes its database before the
+extraction and the Vt swap is applied in a session that does not extract
+(5ad1539); rebuilt, the same figures came out and the DEF holds 30,445
+patches.
+
+`signoff run signoff/lds_slice_b0.toml --only lock,frozen,equiv,rtl,structure,crossings,placement,macros,grid,routing,lvs,drc,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions`
+(run `lds_slice_b0`, at 5ad1539): all 20 pass, SIGNOFF PARTIAL.
+
+| Check | Result |
+|---|---|
+| Setup, func at SS | +8.7 ps (`far_hit[3]` to the far input gate's enable) |
+| Hold, func and shift at FF | +3.5 ps with 10 ps uncertainty |
+| Transition | 0 pins over 110 ps, worst 106.6 ps at SS |
+| Equivalence | 1,872 registers, 399 outputs and 344 macro inputs proved equal to A0's final netlist |
+| Frozen | ports, clock tree, logic, pins, pin order and outline unchanged; 455 cells added, 22 resized, 9 moved, 11,695 nets rerouted |
+| DRC, LVS, routing | pass; 12,382 markers in rules that stock blocks break too |
+| Clocks | skew 42.6 ps, port skew 22.6 ps, clock slew 19.1 ps |
+
+Not run on B0: the testbench, coverage and mutants (the RTL is A0's), gate
+simulation, power and drop.
+
 ![B0 slice, routed](lds_slice_b0_routed.png)
 
 ## Sign-off
