@@ -18,8 +18,8 @@ scripted and built (`make slice-b0`): 2.87% of the cells added or resized, no
 cell moved over 0.81 um, setup +9.7 ps, hold +3.5 ps with B0's 10 ps
 uncertainty and no pin over B0's 110 ps. Its sign-off run `lds_slice_b0`
 passed the 20 checks that it ran (layout, timing, equivalence with A0,
-[frozen], DRC and LVS); the testbench, gate simulation, power and drop were
-not run on B0, so B0 is not signed off.
+[frozen], DRC and LVS), and gate simulation passes on its netlist; power and
+drop were not run on B0, so B0 is not signed off.
 
 The top is routed but not closed. Run P6 (RTL 9d0a602) is the routed top with
 GDS whose sign-off run `lds_p6` is recorded: setup -411.0 ps and hold
@@ -170,15 +170,16 @@ Closed:
   16,638), no A0 cell moved over 0.81 um, 0 DRC markers, setup +9.7 ps, hold
   +3.5 ps with the 10 ps uncertainty and no pin over 110 ps in the flow's own
   timing. Its sign-off run `lds_slice_b0` (20 checks, every one but the
-  testbench, coverage, mutants, gate simulation, size, power and drop, which
-  were not run on B0) passes: setup +8.7 ps at SS, hold +3.5 ps at FF with
+  testbench, coverage, mutants, gate simulation, size, power and drop) passes,
+  and gate simulation passes on its netlist (`lds_slice_b0_sim`, 24 runs): setup +8.7 ps at SS, hold +3.5 ps at FF with
   10 ps uncertainty, no pin over 110 ps (worst 106.6 ps), the netlist proved
   equal to A0's, the [frozen] table unchanged (ports, clock tree, logic, pins,
   pin order, outline), DRC and LVS pass.
-- The top routed at the current RTL from an empty build folder (run P6),
-  with fill, final views and GDS; on it, gate simulation (24 runs), power,
-  structure, crossings, placement, grid and macros pass in `lds_p6`, and all
-  32 scan chains shift in simulation on the routed netlist.
+- The top routed from an empty build folder, with fill, final views and GDS:
+  run P6 (RTL 9d0a602), on which gate simulation (24 runs), power, structure,
+  crossings, placement, grid and macros pass in `lds_p6` and all 32 scan
+  chains shift in simulation on the routed netlist; and run P7 at the current
+  RTL, on which power passes in `lds_p7`.
 - Own checks: floorplan and scan targets, SLVT share and hold-buffer area,
   scan shift simulation, four-state reset check, and flat timing across the
   levels, each seen to fail on a planted fault.
@@ -211,6 +212,10 @@ Open (each miss stands in `signoff/pending`):
   in the corridor between the slice rows, where the rails reach the M5 straps
   every 10.8 um; an M8 pair along the corridor changed nothing in sign-off's
   drop script on P7's final database.
+- The slice's B0 is not signed off: power and drop have not been judged on
+  its layout. `lds_slice_b0` ran 20 other checks and `lds_slice_b0_sim` gate
+  simulation (24 of 24 runs pass on B0's netlist) and size; the testbench,
+  coverage and mutants are A0's, whose RTL B0 keeps.
 - The top's B0 stepping (`make -C flow/lds eco final gds STEPPING=B0`) has not
   been run: A0 of the top is not closed.
 - Four mutant survivors of the top's draw at 849991c (27, 30, 96 and 100)

@@ -174,8 +174,9 @@ patches.
 | DRC, LVS, routing | pass; 12,382 markers in rules that stock blocks break too |
 | Clocks | skew 42.6 ps, port skew 22.6 ps, clock slew 19.1 ps |
 
-Not run on B0: the testbench, coverage and mutants (the RTL is A0's), gate
-simulation, power and drop.
+`--only gatesim,size` (run `lds_slice_b0_sim`): gate simulation passes, 24
+of 24 runs on A0's and B0's netlists. Not run on B0: the testbench, coverage
+and mutants (the RTL is A0's), power and drop.
 
 ![B0 slice, routed](lds_slice_b0_routed.png)
 
