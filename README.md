@@ -15,8 +15,8 @@ The design is not signed off. The slice is signed off (SIGNOFF PASS, run
 at global routing, rebuilt from an empty build folder by the committed flow.
 Its B0 stepping, the hold and transition ECO on that routed database, is
 scripted and built (`make slice-b0`): 2.87% of the cells added or resized, no
-cell moved over 0.81 um, setup +9.7 ps, hold +3.5 ps with B0's 10 ps
-uncertainty and no pin over B0's 110 ps. Its sign-off run `lds_slice_b0`
+cell moved over 0.81 um, setup +8.7 ps, hold +3.5 ps with B0's 10 ps
+uncertainty and no pin over B0's 110 ps in sign-off. Its sign-off run `lds_slice_b0`
 passed the 20 checks that it ran (layout, timing, equivalence with A0,
 [frozen], DRC and LVS), and gate simulation passes on its netlist; power and
 drop were not run on B0, so B0 is not signed off.
