@@ -86,7 +86,7 @@ steps side by side on fixed cores and prints a summary line:
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
 | `make cell-mix` | SLVT share and hold-buffer area of the routed slice, and the planted fault |
 | `make flat-timing` | Flat timing of the routed top with its own and each slice's netlist and SPEF, every mode and corner |
-| `make signoff` | Both levels from a clean build, `signoff run` on each, and the own checks |
+| `make signoff` | Both levels from a clean build, the slice's B0 stepping, `signoff run` on each, and the own checks |
 
 ## Targets and results
 
