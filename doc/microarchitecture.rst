@@ -243,8 +243,9 @@ Front end
 
 Each core's front end holds up to 10 beats in its beat buffer, from acceptance
 until release. A beat's lanes are decoded once, in the cycle after the input
-register. Only the pairwise lane compares and the class of the operation are
-formed earlier, from the port, and held in the input register. The mode cannot
+register. The pairwise lane compares, the class of the operation and each
+lane's bank and row are formed earlier, from the port, and held in the input
+register, so that the mode enters the decode only there. The mode cannot
 change while a beat waits there, because a switch needs an empty front end and
 ready is low in the cycle of a switch.
 
@@ -322,7 +323,12 @@ input register, and are loaded beside the old beat's banks and rows. The new
 beat's banks are compared with the old beat's pending lanes directly, and a
 bank's closed state is looked up by the lane's bank number, so no path of the
 pass select passes through a one-hot bank vector before the hits are known.
-The one-hot banks only gather the hits into the bank registers above. A new
+The bank registers above are not gathered from the hits. Each bank's bit is
+formed from the one-hot banks of the lanes that may issue before the bank
+state is looked up (an old lane first in its bank, a new lane not behind an
+old lane and not held back by an old hit), and then the bank's own closed and
+held bits. The hits' lookup and their fanout to the lane bus are thereby off
+the path into those registers. A new
 lane is held back by an old lane that issues in the same pass when the two are
 in one group or the two beats differ in operation, which takes one term for
 each old lane after the old hits.
@@ -517,10 +523,14 @@ load enable. The return register's gate opens in every cycle with a valid
 head, not only at a release. Its other loads are never seen, because the
 return data leave masked by the valid register.
 
-The input register has no gate. Its flops take the acceptance, which depends
-on the core's valid port late in the cycle, as a load enable. The acceptance
-includes rst_n, because the pass register loads the beat's fields in the first
-cycle of a reset and a beat refused by rst_n must not reach it.
+The input register has no gate. Its flops take the core's valid port and the
+ready register, which arrive late in the cycle, as a load enable, and load in
+every cycle of a reset. The enable leaves out rst_n, which comes from the south
+end of the spine, so in the first cycle of a reset the fields of a beat that
+rst_n refuses are loaded, as every later cycle of the reset loads the port's
+fields. They reach no bank: the input valid stays low, the beat buffer
+allocates only behind it, and the pass register loads them only in the next
+cycle, when the front end's reset register clears the lane hits.
 
 Every gate is also open while the front end is in reset, so that its flops
 leave reset known. A slot's gates take a copy of the allocation select that is

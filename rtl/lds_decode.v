@@ -3,11 +3,11 @@
 `include "lds_defines.vh"
 
 module lds_decode #(
-    parameter LANES = `LDS_LANES,
-    parameter HALF = 0
+    parameter LANES = `LDS_LANES
 ) (
-    input  wire                     paired,
-    input  wire [16*LANES-1:0]      addr_n,
+    // bank and row of each lane, placed ahead of the input register
+    input  wire [5*LANES-1:0]       bank,
+    input  wire [9*LANES-1:0]       row,
     input  wire [LANES-1:0]         mask,
     input  wire [3:0]               op,
 
@@ -19,8 +19,8 @@ module lds_decode #(
     input  wire [LANES*(LANES-1)/2-1:0] pair_word,
 
     output wire [3:0]               beat_op,
-    output reg  [5*LANES-1:0]       bank_n,
-    output reg  [9*LANES-1:0]       row_n,
+    output wire [5*LANES-1:0]       bank_n,
+    output wire [9*LANES-1:0]       row_n,
     output reg  [LANES-1:0]         need,
     output reg  [LANES-1:0]         returns_n,
     output reg  [LANES-1:0]         first,
@@ -37,22 +37,14 @@ module lds_decode #(
     wire is_cas = cas;
 
     // Lane state
-    reg [13:0] word [0:LANES-1];
     reg [LANES-1:0] active;
     reg [LANES*LANES-1:0] same_bank;
     reg [LANES*LANES-1:0] same_word;
     reg [LANES-1:0] lead;
 
-    // Place each lane: far bit, slice, bank and row. The address arrives
-    // inverted from the input register, and bank and row leave inverted.
-    always @* begin : place
-        integer i;
-        for (i = 0; i < LANES; i = i + 1) begin
-            word[i] = ~addr_n[16*i+2 +: 14];
-            bank_n[5*i +: 5] = ~{paired & (word[i][4] ^ HALF[0]), word[i][3:0]};
-            row_n[9*i +: 9] = ~(paired ? word[i][13:5] : word[i][12:4]);
-        end
-    end
+    // Bank and row leave inverted
+    assign bank_n = ~bank;
+    assign row_n = ~row;
 
     // Spread the lane pairs into square tables
     always @* begin : compare

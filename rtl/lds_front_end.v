@@ -154,6 +154,22 @@ module lds_front_end #(
             end
     end
 
+    // Place each lane of the arriving beat ahead of the input register: far
+    // bit, slice and bank, and row. The mode copy then ends at the input
+    // register instead of feeding the decode of every lane behind it.
+    reg [5*LANES-1:0] req_bank;
+    reg [9*LANES-1:0] req_row;
+
+    always @* begin : req_place
+        integer i;
+        reg [13:0] word_i;
+        for (i = 0; i < LANES; i = i + 1) begin
+            word_i = req_addr[16*i+2 +: 14];
+            req_bank[5*i +: 5] = {paired & (word_i[4] ^ HALF[0]), word_i[3:0]};
+            req_row[9*i +: 9] = paired ? word_i[13:5] : word_i[12:4];
+        end
+    end
+
     // Reserved operations read
     wire req_reserved = (req_op[3:2] == 2'b11);
     wire req_read = (req_op == 4'd0) | req_reserved;
@@ -164,7 +180,8 @@ module lds_front_end #(
 
     reg                  in_valid;
     reg [3:0]            in_slot;
-    reg [16*LANES-1:0]   in_addr;
+    reg [5*LANES-1:0]    in_bank;
+    reg [9*LANES-1:0]    in_row;
     reg [32*LANES-1:0]   in_data;
     reg [LANES-1:0]      in_mask;
     reg [3:0]            in_op;
@@ -183,14 +200,18 @@ module lds_front_end #(
 
     // Load the beat on acceptance and throughout reset
     // The acceptance comes from the core's valid port late in the cycle, too late for a clock gate
-    // enable, so these flops take a load enable instead. The load keeps rst_n, because the pass register
-    // loads the beat's fields in the first cycle of a reset, and a beat refused by rst_n must not reach it.
-    wire in_load = accept | gate_reset;
+    // enable, so these flops take a load enable instead. The enable leaves out rst_n, which comes from
+    // the south end of the spine: in the first cycle of a reset it loads a beat that rst_n refuses, as
+    // every later cycle of the reset does through gate_reset. Such fields reach no bank: in_valid
+    // stays low, the pass register loads them only in the next cycle, when rst_q clears the lane
+    // hits, and the beat buffer allocates only behind in_valid.
+    wire in_load = (req_valid & ready_q) | gate_reset;
 
     always @(posedge clk) begin
         if (in_load) begin
             in_slot <= tail;
-            in_addr <= req_addr;
+            in_bank <= req_bank;
+            in_row <= req_row;
             in_data <= req_data;
             in_mask <= req_mask;
             in_op <= req_op;
@@ -228,11 +249,10 @@ module lds_front_end #(
     wire [LANES*LANES-1:0] new_group;
 
     lds_decode #(
-        .LANES(LANES),
-        .HALF(HALF)
+        .LANES(LANES)
     ) u_decode (
-        .paired(paired),
-        .addr_n(~in_addr),
+        .bank(in_bank),
+        .row(in_row),
         .mask(in_mask),
         .op(in_op),
         .read(~in_read_n),

@@ -132,6 +132,9 @@ module lds_pass_select #(
     // both off the path through the old hits.
     wire op_differs = (old_op != new_op);
 
+    // A new lane that may issue before its bank's state is looked up
+    reg [LANES-1:0] new_ready;
+
     always @* begin : new_issue
         integer i;
         integer k;
@@ -147,11 +150,12 @@ module lds_pass_select #(
                 behind_old = behind_old | (old_pending[k] & (old_bank[5*k +: 5] == bank));
                 blocked = blocked | (old_hit[k] & (new_group[LANES*i + k] | op_differs));
             end
-            closed = (new_row[9*i] ? closed_odd[bank] : closed_even[bank]) | held[bank] | behind_old;
-            new_hit[i] = new_valid
-                       & new_first[i]
-                       & ~closed
-                       & ~blocked;
+            new_ready[i] = new_valid
+                         & new_first[i]
+                         & ~behind_old
+                         & ~blocked;
+            closed = (new_row[9*i] ? closed_odd[bank] : closed_even[bank]) | held[bank];
+            new_hit[i] = new_ready[i] & ~closed;
             new_head[i] = ~in_flight[bank];
         end
     end
@@ -167,36 +171,39 @@ module lds_pass_select #(
 
     // Banks and atomic SRAMs that the pass takes, for the registers beside
     // the pass register. An issuing old beat and a joining new beat share
-    // their op.
-    reg [LANES-1:0] old_atomic_even;
-    reg [LANES-1:0] old_atomic_odd;
-    reg [LANES-1:0] new_atomic_even;
-    reg [LANES-1:0] new_atomic_odd;
+    // their op. Each bank's vector is formed from the lanes that may issue
+    // and the bank's own state, rather than from the hits, whose lookup of
+    // the bank state and fanout to the lane bus lie on the hits' path.
+    reg [31:0] old_even_banks;
+    reg [31:0] old_odd_banks;
+    reg [31:0] new_even_banks;
+    reg [31:0] new_odd_banks;
 
-    always @* begin : banks
+    always @* begin : lane_banks
         integer i;
         integer b;
-        for (i = 0; i < LANES; i = i + 1) begin
-            old_atomic_even[i] = old_atomic & ~old_row[9*i];
-            old_atomic_odd[i] = old_atomic & old_row[9*i];
-            new_atomic_even[i] = new_atomic & ~new_row[9*i];
-            new_atomic_odd[i] = new_atomic & new_row[9*i];
-        end
-        pass_banks = 32'd0;
-        pass_atomic_even = 32'd0;
-        pass_atomic_odd = 32'd0;
+        old_even_banks = 32'd0;
+        old_odd_banks = 32'd0;
+        new_even_banks = 32'd0;
+        new_odd_banks = 32'd0;
         for (i = 0; i < LANES; i = i + 1)
             for (b = 0; b < 32; b = b + 1) begin
-                pass_banks[b] = pass_banks[b]
-                              | (old_hit[i] & old_onehot[32*i + b])
-                              | (new_hit[i] & new_onehot[32*i + b]);
-                pass_atomic_even[b] = pass_atomic_even[b]
-                                    | (old_hit[i] & (old_onehot[32*i + b] & old_atomic_even[i]))
-                                    | (new_hit[i] & (new_onehot[32*i + b] & new_atomic_even[i]));
-                pass_atomic_odd[b] = pass_atomic_odd[b]
-                                   | (old_hit[i] & (old_onehot[32*i + b] & old_atomic_odd[i]))
-                                   | (new_hit[i] & (new_onehot[32*i + b] & new_atomic_odd[i]));
+                old_even_banks[b] = old_even_banks[b] | (old_first[i] & ~old_row[9*i] & old_onehot[32*i + b]);
+                old_odd_banks[b] = old_odd_banks[b] | (old_first[i] & old_row[9*i] & old_onehot[32*i + b]);
+                new_even_banks[b] = new_even_banks[b] | (new_ready[i] & ~new_row[9*i] & new_onehot[32*i + b]);
+                new_odd_banks[b] = new_odd_banks[b] | (new_ready[i] & new_row[9*i] & new_onehot[32*i + b]);
             end
+    end
+
+    wire [31:0] old_take_even = old_even_banks & ~closed_even;
+    wire [31:0] old_take_odd = old_odd_banks & ~closed_odd;
+    wire [31:0] new_take_even = new_even_banks & ~closed_even & ~held;
+    wire [31:0] new_take_odd = new_odd_banks & ~closed_odd & ~held;
+
+    always @* begin : banks
+        pass_banks = old_take_even | old_take_odd | new_take_even | new_take_odd;
+        pass_atomic_even = ({32{old_atomic}} & old_take_even) | ({32{new_atomic}} & new_take_even);
+        pass_atomic_odd = ({32{old_atomic}} & old_take_odd) | ({32{new_atomic}} & new_take_odd);
     end
 
 endmodule
