@@ -16,10 +16,10 @@ at global routing, rebuilt from an empty build folder by the committed flow.
 Its B0 stepping, the hold and transition ECO on that routed database, is
 scripted and built (`make slice-b0`): 2.87% of the cells added or resized, no
 cell moved over 0.81 um, setup +8.7 ps, hold +3.5 ps with B0's 10 ps
-uncertainty and no pin over B0's 110 ps in sign-off. Its sign-off run `lds_slice_b0`
-passed the 20 checks that it ran (layout, timing, equivalence with A0,
-[frozen], DRC and LVS), and gate simulation passes on its netlist; power and
-drop were not run on B0, so B0 is not signed off.
+uncertainty and no pin over B0's 110 ps in sign-off. B0 of the slice is
+signed off: `signoff run signoff/lds_slice_b0.toml --record` gave SIGNOFF
+PASS with 28 checks passed (run `lds_slice_b0_rec`), and its figures stand
+in `runs/signoff.csv`.
 
 The top is routed but not closed. Run P6 (RTL 9d0a602) is the routed top with
 GDS whose sign-off run `lds_p6` is recorded: setup -411.0 ps and hold
@@ -97,9 +97,10 @@ Figures come from the runs named beside them. A run named by a folder is a
 |---|---|---|---|
 | Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +10.5 ps (M3 pins, 25% transition margin); +13.1 ps on the same flow taken up at an earlier tree | `lds_slice_rec` (SIGNOFF PASS) at 682fdb9; `slice_s6b` (SIGNOFF PASS) at b419383 |
 | Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +11.9 ps; +13.7 ps in `slice_s6b` | `lds_slice_rec`; `slice_s6b` |
-| Setup at SS, slice, B0 | 909 ps, slack 0 | +8.7 ps | `lds_slice_b0` (partial, 20 checks pass) at 5ad1539 |
-| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +3.5 ps | `lds_slice_b0` at 5ad1539 |
-| Transition, slice, B0 | 110 ps | no pin over the limit, worst 106.6 ps | `lds_slice_b0` at 5ad1539 |
+| Setup at SS, slice, B0 | 909 ps, slack 0 | +8.7 ps | `lds_slice_b0_rec` (SIGNOFF PASS) on the layout of 5ad1539 |
+| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +3.5 ps | `lds_slice_b0_rec` |
+| Transition, slice, B0 | 110 ps | no pin over the limit, worst 106.6 ps | `lds_slice_b0_rec` |
+| Static drop, slice share, B0 | 1% per rail | 0.634% VDD, 0.468% VSS | `lds_slice_b0_rec` |
 | B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 455 added, 22 resized (2.87%), 9 moved, largest move 0.810 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0` |
 | Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
 | Hold at FF, top | 0 | P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P7 and P6; top placements P3, P4 and P5 |
@@ -169,12 +170,12 @@ Closed:
   scripted (`make slice-b0`), with 455 cells added and 22 resized (2.87% of
   16,638), no A0 cell moved over 0.81 um, 0 DRC markers, setup +9.7 ps, hold
   +3.5 ps with the 10 ps uncertainty and no pin over 110 ps in the flow's own
-  timing. Its sign-off run `lds_slice_b0` (20 checks, every one but the
-  testbench, coverage, mutants, gate simulation, size, power and drop) passes,
-  and gate simulation passes on its netlist (`lds_slice_b0_sim`, 24 runs): setup +8.7 ps at SS, hold +3.5 ps at FF with
-  10 ps uncertainty, no pin over 110 ps (worst 106.6 ps), the netlist proved
-  equal to A0's, the [frozen] table unchanged (ports, clock tree, logic, pins,
-  pin order, outline), DRC and LVS pass.
+  timing. Signed off: `signoff run signoff/lds_slice_b0.toml --record` gave
+  SIGNOFF PASS with 28 checks (`lds_slice_b0_rec`): setup +8.7 ps at SS, hold
+  +3.5 ps at FF with 10 ps uncertainty, no pin over 110 ps (worst 106.6 ps),
+  the netlist proved equal to A0's, the [frozen] table unchanged (ports, clock
+  tree, logic, pins, pin order, outline), DRC and LVS pass, power 45.02 mW,
+  drop 0.634% and 0.468%, gate simulation 24 of 24.
 - The top routed from an empty build folder, with fill, final views and GDS:
   run P6 (RTL 9d0a602), on which gate simulation (24 runs), power, structure,
   crossings, placement, grid and macros pass in `lds_p6` and all 32 scan
@@ -212,10 +213,9 @@ Open (each miss stands in `signoff/pending`):
   in the corridor between the slice rows, where the rails reach the M5 straps
   every 10.8 um; an M8 pair along the corridor changed nothing in sign-off's
   drop script on P7's final database.
-- The slice's B0 is not signed off: power and drop have not been judged on
-  its layout. `lds_slice_b0` ran 20 other checks and `lds_slice_b0_sim` gate
-  simulation (24 of 24 runs pass on B0's netlist) and size; the testbench,
-  coverage and mutants are A0's, whose RTL B0 keeps.
+- The slice's B0 limits restate the locked slice limits with B0's hold
+  uncertainty and transition limit, since included limits cannot override one
+  another, so its sign-off run includes no locked limits file.
 - The top's B0 stepping (`make -C flow/lds eco final gds STEPPING=B0`) has not
   been run: A0 of the top is not closed.
 - Four mutant survivors of the top's draw at 849991c (27, 30, 96 and 100)
@@ -236,7 +236,8 @@ builds from an empty build folder at 682fdb9 (slice RTL unchanged since
 `lds_slice_rec`, whose figures stand in `runs/signoff.csv`; `slice_s6b`'s
 figures, of the same flow taken up at bb91c27's clock tree, are given beside
 them. The slice's B0 figures come from `make slice-b0` at 5ad1539 on that
-layout (seven threads) and its partial sign-off run `lds_slice_b0`. The routed top's
+layout (seven threads) and its sign-off run `lds_slice_b0_rec`, started on
+the tree of 139bcdc. The routed top's
 sign-off figures come from run P6: the top built from an empty build folder at
 682fdb9 (RTL 9d0a602) on the slice's views, eight threads on fixed cores, with
 the commands in `runs/lds/README.md`, and its sign-off run `lds_p6`, started

@@ -119,7 +119,7 @@ and the routed picture beside this record are of this layout
 database: SLVT 18.77% of 16,630 cells, hold buffers 7.44% of cell area (2,230
 buffers, 163.0 um2).
 
-## B0 stepping (run lds_slice_b0)
+## B0 stepping (runs lds_slice_b0 and lds_slice_b0_rec)
 
 B0 raises the hold uncertainty to 10 ps and tightens the data transition limit
 to 110 ps, with A0's clock tree, macros, pins, grid and RTL frozen, at most 3%
@@ -175,8 +175,27 @@ patches.
 | Clocks | skew 42.6 ps, port skew 22.6 ps, clock slew 19.1 ps |
 
 `--only gatesim,size` (run `lds_slice_b0_sim`): gate simulation passes, 24
-of 24 runs on A0's and B0's netlists. Not run on B0: the testbench, coverage
-and mutants (the RTL is A0's), power and drop.
+of 24 runs on A0's and B0's netlists.
+
+The whole configuration, `signoff run signoff/lds_slice_b0.toml --record`
+(run `lds_slice_b0_rec`, on the same layout, with the tree of 139bcdc for the
+testbench, whose slice RTL is A0's): SIGNOFF PASS, 28 checks passed, and the
+figures stand in `runs/signoff.csv` under `lds_slice_b0`. A run without
+`--record` just before (`lds_slice_b0_full`) passed the same 28 checks and
+failed only the record check, for want of those rows.
+
+| Check | Result |
+|---|---|
+| Power | 45.02 mW at TT on the workload (100% of 60,374 pins annotated) |
+| Static drop | 0.634% on VDD (4.44 mV), 0.468% on VSS (3.28 mV), limit 1% |
+| Setup, hold, transition, clocks | as above: +8.7 ps, +3.5 ps, worst 106.6 ps, port skew 22.6 ps |
+| Testbench, coverage, mutants | 15 of 15 runs; lines and branches 100%; mutants 100% and 90% |
+| Gate simulation | 24 of 24 |
+
+The slice's B0 limits restate the locked slice limits with the 10 ps hold
+uncertainty and the 110 ps transition limit, because included limits cannot
+override one another; the run notes that this configuration includes no
+locked limits file.
 
 ![B0 slice, routed](lds_slice_b0_routed.png)
 
