@@ -24,11 +24,16 @@ in `runs/signoff.csv`.
 The top is routed but not closed. Run P6 (RTL 9d0a602) is the routed top with
 GDS whose sign-off run `lds_p6` is recorded: setup -411.0 ps and hold
 -126.0 ps on its extracted routes, 16,091 router markers after two passes.
-Run P7 is the top at the current RTL (the drain flags registered, the slice
-chains carried by the RTL, the slice centre feeds), placed at -197.2 ps and
-routed through the same stages. The front ends' paths in their long strips
-and the routing at the corridor's mouths are what keep the top open. The
-figures below name the runs that made them.
+Run P7 (RTL 3483386) was placed at -197.2 ps and routed through the same
+stages. Run P9 is the top at the current RTL (139bcdc: bank and row placed
+ahead of the input register, its load enable without `rst_n`, the pass
+select's bank registers formed per bank): placed at -13.5 ps, within the
+-45 ps target, -135.5 ps after the tree and its hold repair and -156.7 ps on
+the global route, which ends with 1,258 of overflow at the corridor's mouths;
+it was not taken to detailed routing. Timing after the tree (hold cells on
+the input register's outputs, the beat buffer's gated clocks) and the
+routing at the corridor's mouths are what keep the top open. The figures
+below name the runs that made them.
 
 ## Documents
 
@@ -102,8 +107,8 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Transition, slice, B0 | 110 ps | no pin over the limit, worst 106.6 ps | `lds_slice_b0_rec` |
 | Static drop, slice share, B0 | 1% per rail | 0.634% VDD, 0.468% VSS | `lds_slice_b0_rec` |
 | B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 455 added, 22 resized (2.87%), 9 moved, largest move 0.810 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0` |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
-| Hold at FF, top | 0 | P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P7 and P6; top placements P3, P4 and P5 |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P9 (139bcdc): -13.5 ps placed (TNS -741.9 ps over 121 endpoints), -59.1 ps after the tree's setup repair and -135.5 ps after its hold repair, -156.7 ps on the global route (`u_fe_b/in_bank` into `old_pending`, behind a hold cell on the register's output); P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P9, P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
+| Hold at FF, top | 0 | P9: +5.0 ps after the tree's hold repair, -108.0 ps on the global route (a beat buffer word clocked 216.7 ps after its launch, through its slot's gate); P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P9, P7 and P6; top placements P3, P4 and P5 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
 | Static drop, top share | 2% per rail | P7: 2.005% VDD, 2.069% VSS, in the corridor; P6: 5.84% and 4.87% at the slices | `lds_p7`, `lds_p6` |
 | Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `lds_slice_rec` |
@@ -116,7 +121,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Keep-out | 30 x 30 um, all layers, on the seam | 30.024 x 30.240 um, all layers, on the seam | top floorplan P2 |
 | Outline | about twice as wide as tall | 526.176 x 199.800 um, 2.63 | top floorplan P2, b8ede6a |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
-| Global route, top | no overflow before detailed routing | P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P7: 933 (M7 530), with the centre pair in the corridor; P3: 612 | runs P6, P7 and P3's global route (`runs/lds/README.md`) |
+| Global route, top | no overflow before detailed routing | P9: 1,258 (M7 697, M6 264, M5 163) after 12 overflow iterations, at the mouth of half B's west column as on P7, with the centre pairs cut over the corridor; P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P7: 933 (M7 530), with the centre pair in the corridor; P3: 612 | runs P9, P6, P7 and P3's global route (`runs/lds/README.md`) |
 | SLVT share | at most 28% of cells per level | slice 18.77%; top 6.50% routed (A0) | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec` and run P6 |
 | Hold buffers | under 8% of cell area per level | slice 7.44%; top 6.48% routed (7,901 hold cells, with hold missed by 126.0 ps: no repair after the tree); 7.99% on P3's tree with BUFx2 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec` and run P6; P3's tree |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `lds_slice_rec` |
@@ -150,6 +155,9 @@ Closed:
   (`make -C flow/lds gds`).
 - The top's scan chains shift in simulation, all 32 (`scripts/scan_shift.sh
   lds`, on P6's stitched top and on its routed netlist).
+- The top's placed timing is within the target: P9 (139bcdc) placed at
+  -13.5 ps against -45 ps, TNS -741.9 ps over 121 endpoints, at the slow
+  corner with ideal clocks, after the placement's setup repair.
 - The top's placement ends with setup repair. The front end's release and
   switch no longer wait for the refusal bits or the head select (506c5ce), and
   every front-end clock-gate enable comes from a register set a cycle ahead
@@ -187,24 +195,27 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- The top misses timing. The best placement is still P6's (RTL 9d0a602):
-  -74.7 ps against the -45 ps target, -411.0 ps on its extracted routes. P7
-  (3483386 with e4ed174, the same front end) placed at -197.2 ps and P8 (a
-  front end that places the lanes before the input register) at -189.4 ps:
-  the front ends' own paths in their 34 um strips (`old_bank` to `stall_n`,
-  the mode copy `paired` to `pass_open` and `left_banks`, 25 to 33 levels and
-  200 to 600 um of wire) move by more than 100 ps from one placement to the
-  next. The slices' `idle` into both `ready_q`, P6's worst routed paths, are
-  gone since the drain flags are registered (849991c); on P7's global route
-  the worst are `rst_n` into `u_fe_b`'s input register (-390.5 ps, 520 um) and
-  the front end's `paired` to `pass_open` (-369.0 ps). The far crossbars'
+- The top misses timing after placement. P9 (139bcdc) placed at -13.5 ps,
+  but read -135.5 ps after the tree and -156.7 ps on the global route: hold
+  repair put delay cells (HB4xp67, 128 ps at the slow corner) on the input
+  register's new bank and row outputs, ahead of both the pass select and the
+  beat buffer, whose slot registers are clocked late behind their gates, and
+  the worst hold path on the global route is a beat buffer word clocked
+  216.7 ps after its launch. The earlier front ends placed at -74.7 ps (P6),
+  -197.2 ps (P7) and -189.4 ps (P8), and their placed slack moved by more
+  than 100 ps from one placement to the next at one RTL; P9 is one
+  placement. On P7's global route the worst were `rst_n` into `u_fe_b`'s
+  input register (-390.5 ps, 520 um) and `paired` to `pass_open`
+  (-369.0 ps), both answered in 139bcdc. The far crossbars'
   `far_hit` into the slices (-341.3 ps on P6) loses about 220 ps to the
   slice's far input clock gate, whose clock arrives at the top of the slice's
   tree while the crossbar's flops are clocked with the slices' registers.
-- The top has no clean route. P6's global route ended with 487 of overflow
-  and P7's with 933, most of it at the mouths of half B's bus edges in the
-  corridor (P7's M7 centre pair crossed them there; since 2414104 it stops at
-  the corridor); the detailed route, capped at two passes, leaves about 16,000
+- The top has no clean route. P6's global route ended with 487 of overflow,
+  P7's with 933 and P9's with 1,258 (M7 697), most of it at the mouths of
+  half B's bus edges in the corridor. P7's M7 centre pair crossed them there;
+  since 2414104 it stops at the corridor, and P9's overflow sits at the same
+  place, so the pair was not its cause. The detailed route, capped at two
+  passes, leaves about 16,000
   markers, most on M2 in the front ends' strips. The outline is 2.63 times as
   wide as tall.
 - The top's static drop reads 2.005% on VDD and 2.069% on VSS on P7
@@ -245,10 +256,14 @@ at 9ceab40; the own checks (`scripts/cell_mix.tcl`, `scripts/scan_shift.sh`,
 `scripts/flat_timing.sh`) ran on the same databases. Run P7 is the top at
 3483386 with the placement fix of e4ed174 and the grid of 3483386 (its centre
 pairs still cross the corridor, which 2414104 changed), built the same way;
-P8 is P7's placement stage with another front end, at four threads. Earlier
+P8 is P7's placement stage with another front end, at four threads. Run P9
+is the top at 139bcdc (flow and grid of 2414104) from an empty build folder
+through the global route, eight threads, with the commands in
+`runs/lds/README.md`. Earlier
 figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
 and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at
-e9fe132, and the same run at 849991c and 3483386 gave the same figures; the
-top's mutant figures come from the run at 849991c (`mut_mode`) and its
-coverage from CI on a clean clone of 22bc2dc.
+e9fe132, and the same run at 849991c, 3483386 and 139bcdc gave the same
+figures; the top's mutant figures come from the run at 849991c (`mut_mode`),
+and `--only mutants` at 139bcdc passed with the same four survivors; its
+coverage comes from CI on a clean clone of 22bc2dc.

@@ -496,6 +496,77 @@ testbench and the four-state check passed. Placed, it read -189.4 ps with TNS
 worst path became the old beat's load enable (`u_fe_b/old_pending[0]` to
 `old_row`, 29 levels, 602 um). It gained nothing, so that RTL was not taken.
 
+## Run P9: bank and row ahead of the input register, input load without rst_n, pass bank vectors per bank (139bcdc)
+
+P9 is the top from an empty build folder at the RTL of 139bcdc, with the flow
+and grid of 2414104 (the slice column centre pairs cut over the corridor),
+eight threads on cores 0 to 7, on the routed slice's views. Its three RTL
+changes answer P7's worst placed and routed paths: the mode copy `paired`
+now ends at the input register, which holds each lane's bank and row; the
+input register's load enable no longer takes `rst_n` (P7's worst path on the
+global route, -390.5 ps, 520 um); and the sent, stalled and atomic bank
+registers are formed per bank from the lanes that may issue and the bank's
+own state rather than from the hits (proved equal to the old pass select by a
+SAT miter in Yosys). The stages after placement ran as P7's, except that
+setup repair after the tree was left on (`SETUP_REPAIR_TNS` 20); the global
+route had no repair round (`GRT_REPAIR_ROUNDS=0`), and the run stops there:
+with 1,258 of overflow and -156.7 ps it is not ready for detailed routing.
+
+    make -C flow/lds place SLICE_VIEWS=$PWD/build/lds_slice CPUS=0-7 THREADS=8 BUILD=$PWD/build/lds_p9
+    make -C flow/lds grt SLICE_VIEWS=$PWD/build/lds_slice CPUS=0-7 THREADS=8 BUILD=$PWD/build/lds_p9 \
+      CLOCK_LAYERS=M5-M7 GRT_ITERATIONS=12 GRT_REPAIR_ROUNDS=0 GRT_ALLOW_CONGESTION=1
+
+| Stage | Time | P9 | P7 |
+|---|---|---|---|
+| Placement, setup repair | 1,004 s | -642.6 -> -13.5 ps, TNS -741.9 ps over 121 endpoints; hold +12.5 ps (fast) | -784.8 -> -197.2 ps, TNS -125,468.5 ps over 1,555 |
+| Scan stitching | 313 s | 12,095 `clk` and 13 `reg_clk` flops; 32 of 32 chains shift in simulation (`scripts/scan_shift.sh lds` on `4_1_scan.odb`, 833 s) | |
+| Clock tree | 5,259 s | before repair -145.4 ps; setup repair (3,663 s) -59.1 ps with 269 endpoints left; after hold repair -135.5 ps, hold +11.1 ps (slow) and +5.0 ps (fast); 7,635 hold cells, 6.4% of cell area; 79,424 cells, SLVT 9.0% | -345.1 ps with no setup repair; hold +9.1 / +1.8 ps |
+| Global route, no repair | 3,592 s | overflow 1,258 (M7 697, M6 264, M5 163, M4 66, M2 60); setup -156.7 ps, hold -98.0 ps (slow) and -108.0 ps (fast); 3,392 electrical | overflow 933; -390.5 ps; hold -78.8 ps |
+
+Top registers at the slow corner: mean 591.5 ps after the tree and 660.4 ps on
+the global route (max 679.3 and 798.0 ps); the slices' registers at 560.9 to
+600.9 ps after the tree and 643.5 to 732.0 ps on the global route, where
+`u_slice_a1` and `u_slice_a3` take 87 ps more at their clock pins than the
+other six.
+
+Worst placed paths (`4_place_paths.txt`, ideal clocks):
+
+```
+   slack      from        to  wire_um   hop_um   hops  startpoint -> endpoint
+   -13.5    u_fe_b    u_fe_b    170.1     54.3     18  u_fe_b/old_pending[1]$_SDFF_PN0_/QN -> u_fe_b/old_row[45]$_DFFE_PP_/D
+   -13.0    u_fe_a    u_fe_a    169.4     20.4     23  u_fe_a/old_bank[11]$_DFFE_PP_/QN -> u_fe_a/old_pending[5]$_SDFF_PN0_/D
+   -12.2    u_fe_a    u_fe_a    249.2     35.8     26  u_fe_a/old_pending[0]$_SDFF_PN0_/QN -> u_fe_a/stall_n[19]$_SDFF_PN1_/D
+   -10.2 u_xbar_ba       top    440.4     54.5     19  u_xbar_ba/far_hit[4]$_SDFF_PN0_/QN -> u_slice_a0/far_hit[4]
+```
+
+Worst paths on the global route (`6_1_grt_paths.txt`):
+
+```
+   slack      from        to  wire_um   hop_um   hops  startpoint -> endpoint
+  -156.7    u_fe_b    u_fe_b    211.5     41.4     23  u_fe_b/in_bank[4]$_DFFE_PP_/QN -> u_fe_b/old_pending[0]$_SDFF_PN0_/D
+  -146.6    u_fe_a    u_fe_a    245.9     54.1     24  u_fe_a/in_row[36]$_DFFE_PP_/QN -> u_fe_a/left_banks[2]$_SDFF_PN0_/D
+  -144.3    u_fe_a    u_fe_a    241.8     63.4     24  u_fe_a/in_row[27]$_DFFE_PP_/QN -> u_fe_a/old_pending[3]$_SDFF_PN0_/D
+  -137.4      port    u_fe_a    100.9     23.2     11  a_req_valid -> u_fe_a/in_data[152]$_DFFE_PP_/D
+```
+
+The new input register fields lead after the tree because hold repair put a
+delay cell on their outputs: `u_fe_a/in_row[27]` drives `hold37391`
+(HB4xp67, 128.3 ps at the slow corner) ahead of both the pass select and the
+beat buffer, whose slot registers sit behind their clock gates and are
+clocked later. Setup repair had left -59.1 ps, and the hold repair and the
+legalization after it took the tree stage to -135.5 ps. Of the 7,635 hold
+cells, 6,362 are driven straight by a register output. The worst hold path on
+the global route is the same shape: `u_fe_b/near_lane_slot[17]`, clocked at
+328.6 ps, into a beat buffer word clocked at 545.3 ps through its slot's gate.
+
+The overflow did not fall with the centre pairs cut over the corridor: it
+sits where P7's did, at the mouth of half B's west column (`u_slice_b2`,
+`u_slice_b3`), and grew at half A's east column:
+
+![P9's global-route overflow over the slices](lds_p9_grt_congestion.png)
+
+![P9 placed, shaded by placement density](lds_p9_placed.png)
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
