@@ -33,6 +33,9 @@ proc plan_pins {} {
         set_io_pin_constraint -pin_names $ports -region $edge:*
         set_io_pin_constraint -pin_names [get_ports "${side}_req_ready ${side}_ret_valid"] -region $edge:0-12
     }
-    set_io_pin_constraint -pin_names [get_ports {reg_* clk reg_clk rst_n scan_*}] -region bottom:$spine_x0-$spine_x1
+    # The region bounds the pins' centres, so it stays 1 um inside the spine: at the spine's very edge a pin
+    # (scan_in[24] on placement P9) reached 6 nm past it, and the floorplan check failed.
+    set_io_pin_constraint -pin_names [get_ports {reg_* clk reg_clk rst_n scan_*}] \
+        -region bottom:[expr {$spine_x0 + 1.0}]-[expr {$spine_x1 - 1.0}]
     place_pins -hor_layers {M4 M6} -ver_layers {M5} -exclude top:*
 }

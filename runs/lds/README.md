@@ -565,6 +565,13 @@ sits where P7's did, at the mouth of half B's west column (`u_slice_b2`,
 
 ![P9's global-route overflow over the slices](lds_p9_grt_congestion.png)
 
+P9's floorplan has one south port, `scan_in[24]`, with its pin box 6 nm past
+the spine's east end (283.968 to 283.992 um against 283.986 um), which the
+floorplan check fails on CI's floorplan of the same RTL; the pin placer bounds
+the pins' centres. The south pins' region now stays 1 um inside the spine
+(pins.tcl), and the check then passes (28 of 28) on CI's floorplan; P9 was
+not placed again.
+
 ![P9 placed, shaded by placement density](lds_p9_placed.png)
 
 ## Runs at 6 lanes, first floorplan
