@@ -565,6 +565,12 @@ sits where P7's did, at the mouth of half B's west column (`u_slice_b2`,
 
 ![P9's global-route overflow over the slices](lds_p9_grt_congestion.png)
 
+A repair round on P9's global route, as `GRT_REPAIR_ROUNDS=1` would run it
+(`global_route -start_incremental`, then `repair_design` with 10% margins),
+started from `6_1_grt.odb` in a session of its own on eight threads, sat at
+its first progress line (0 of 83,299 nets) for 34 minutes and was stopped, as
+on placement P3; it gave no figures.
+
 P9's floorplan has one south port, `scan_in[24]`, with its pin box 6 nm past
 the spine's east end (283.968 to 283.992 um against 283.986 um), which the
 floorplan check fails on CI's floorplan of the same RTL; the pin placer bounds
