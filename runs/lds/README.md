@@ -565,6 +565,18 @@ sits where P7's did, at the mouth of half B's west column (`u_slice_b2`,
 
 ![P9's global-route overflow over the slices](lds_p9_grt_congestion.png)
 
+The nets whose global-route guides cross that hot spot on M5 to M7 (x 295 to
+340 um, y 85 to 115 um, 1,924 nets, read from `6_1_grt.odb`'s guides) are
+mostly half B's far return combine: 277 nets inside `u_combine_b_far`, 313
+from `u_slice_b2` and `u_slice_b3` into it and 104 from the outer column's
+`u_slice_b0` and `u_slice_b1` into it, against 88 inside the near combine and
+471 top-level nets (repair buffers and the lane buses). The outer column's
+far returns are thus not all merged in their own corridor: the placer pulls
+part of that column's merge to the final merge at the inner column's mouth.
+Placing each column's merge in its own corridor, or registering each
+column's merged far returns there (the far latency is 9 cycles against a
+limit of 11), are the candidate fixes; neither has been tried.
+
 A repair round on P9's global route, as `GRT_REPAIR_ROUNDS=1` would run it
 (`global_route -start_incremental`, then `repair_design` with 10% margins),
 started from `6_1_grt.odb` in a session of its own on eight threads, sat at
