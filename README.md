@@ -215,8 +215,8 @@ Open (each miss stands in `signoff/pending`):
   half B's bus edges in the corridor. P7's M7 centre pair crossed them there;
   since 2414104 it stops at the corridor, and P9's overflow sits at the same
   place, so the pair was not its cause: the guides through that spot are
-  mostly half B's far return combine, part of whose outer-column merge the
-  placer pulls to the inner column's mouth. The detailed route, capped at two
+  mostly half B's far return combine, whose outer-column merge the placer
+  puts along the inner column's bus edge. The detailed route, capped at two
   passes, leaves about 16,000
   markers, most on M2 in the front ends' strips. The outline is 2.63 times as
   wide as tall.

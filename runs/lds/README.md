@@ -571,8 +571,13 @@ mostly half B's far return combine: 277 nets inside `u_combine_b_far`, 313
 from `u_slice_b2` and `u_slice_b3` into it and 104 from the outer column's
 `u_slice_b0` and `u_slice_b1` into it, against 88 inside the near combine and
 471 top-level nets (repair buffers and the lane buses). The outer column's
-far returns are thus not all merged in their own corridor: the placer pulls
-part of that column's merge to the final merge at the inner column's mouth.
+far returns are not merged in their own corridor: on P9's placement the cells
+of that column's merge (`u_combine_b_far/g_column[0]`, 198 cells) lie at x
+285.7 to 383.8 um (10th to 90th percentile), along the inner column's bus
+edge (`u_slice_b2` and `u_slice_b3`, 284.0 to 382.5 um), not beside their own
+column (394.5 to 493.0 um), and the final merge at 273.6 to 285.2 um. Half
+A's outer merge lies at 125.4 to 175.3 um, nearer its own column (35.0 to
+133.5 um).
 Placing each column's merge in its own corridor, or registering each
 column's merged far returns there (the far latency is 9 cycles against a
 limit of 11), are the candidate fixes; neither has been tried.
