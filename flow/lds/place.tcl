@@ -69,6 +69,65 @@ set density $::env(PLACE_DENSITY)
 set step_growth 1.03
 global_placement -skip_io -density $density -max_phi_coef $step_growth
 
+# Put each slice column's return merge in that column's corridor
+# Each return combine ORs the two slices of a column first, so that one bus leaves each column. Global
+# placement P9 pulled half B's outer far merge (u_combine_b_far/g_column[0]) along the inner column's bus
+# edge, where its unmerged inputs met the inner column's buses and the global route overflowed. Each merge
+# cell goes to the mean x of the slice pins it reads, in the corridor between the column's two slices; the
+# legalizer then spreads them.
+proc place_column_merges {} {
+    set block [ord::get_db_block]
+    set slices [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lds_slice"} {
+            dict set slices [$inst getName] [$inst getBBox]
+        }
+    }
+    set moved 0
+    foreach half {a b} {
+        foreach column {0 1} {
+            set lower [dict get $slices u_slice_${half}[expr {2 * $column + 1}]]
+            set upper [dict get $slices u_slice_${half}[expr {2 * $column}]]
+            set x0 [expr {min([$lower xMin], [$upper xMin])}]
+            set x1 [expr {max([$lower xMax], [$upper xMax])}]
+            set y [expr {([$lower yMax] + [$upper yMin]) / 2}]
+            foreach kind {near far} {
+                set pattern "u_combine_${half}_${kind}/g_column*${column}*.u_column/*"
+                set count 0
+                foreach inst [$block getInsts] {
+                    if {![string match $pattern [$inst getName]]} continue
+                    set xs {}
+                    foreach iterm [$inst getITerms] {
+                        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                        foreach pin [[$iterm getNet] getITerms] {
+                            if {[[[$pin getInst] getMaster] isBlock]} {
+                                set box [$pin getBBox]
+                                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                            }
+                        }
+                    }
+                    lassign [$inst getLocation] x
+                    if {[llength $xs]} {
+                        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+                    }
+                    set width [[$inst getMaster] getWidth]
+                    set x [expr {min(max($x, $x0), $x1 - $width)}]
+                    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+                    incr count
+                }
+                if {!$count} {
+                    error "place: no cells of $pattern"
+                }
+                incr moved $count
+                puts "place: $count cells of u_combine_${half}_${kind} column $column in the corridor from x\
+                    [format %.1f [ord::dbu_to_microns $x0]] to [format %.1f [ord::dbu_to_microns $x1]] um"
+            }
+        }
+    }
+    puts "place: $moved return merge cells in their columns' corridors"
+}
+place_column_merges
+
 # Pack each front end into its strip
 # Global placement put a third of each beat buffer in the spine beside the far crossbar, so that the front
 # end's own paths crossed both slice columns and back (870 um of wire on the worst). Each front end is cut

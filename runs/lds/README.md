@@ -597,6 +597,35 @@ not placed again.
 
 ![P9 placed, shaded by placement density](lds_p9_placed.png)
 
+## Placement P10: each column's return merge in its own corridor (139bcdc, place.tcl of this change)
+
+P10 is P9's netlist (`1_synth.v` copied) placed again with one change: after
+global placement, `place_column_merges` moves each cell of the eight column
+merges (`u_combine_{a,b}_{near,far}/g_column[0,1]`, 198 cells each) to the
+mean x of the slice pins that it reads, in the corridor between its column's
+two slices, and the legalizer spreads them. The pins' region of 92235ac
+applies too. Eight threads; the routing estimate is `make -C flow/lds
+congestion` (placed design, ideal clocks, five overflow iterations, nets over
+1,000 pins left out), run on both placements.
+
+| | P9 | P10 |
+|---|---|---|
+| Placed setup, slow | -13.5 ps, TNS -741.9 ps over 121 endpoints | -95.8 ps, TNS -9,221.0 ps over 324 endpoints |
+| Routing estimate, overflow | 12,895 (M2 375, M4 3,483, M5 107, M6 8,248, M7 682) | 9,218 (M2 291, M4 2,656, M5 65, M6 5,992, M7 214) |
+| Routing estimate, demand | 2,401,322 | 2,295,122 (-4.4%) |
+| Setup on the estimate's routes | -134.5 ps | -156.6 ps |
+
+The merges cut the estimate's overflow by 29% and its M7 overflow by 69%.
+P10's worst placed paths are the front end's own (`u_fe_b/in_bank[10]` to
+`old_pending[2]`, -95.8 ps, 27 levels, 292 um), not the merges'. The front
+ends' global placement and packing are the same in both runs (the merges
+move after it), so the 82 ps between the two placed figures came from the
+detailed placement and the setup repair after the move: the front ends'
+placed slack is not stable to within about 80 ps, and P9's -13.5 ps is one
+draw of it.
+
+![P10's routing estimate, shaded by congestion](lds_p10_congestion.png)
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
