@@ -30,7 +30,10 @@ ahead of the input register, its load enable without `rst_n`, the pass
 select's bank registers formed per bank): placed at -13.5 ps, within the
 -45 ps target, -135.5 ps after the tree and its hold repair and -156.7 ps on
 the global route, which ends with 1,258 of overflow at the corridor's mouths;
-it was not taken to detailed routing. Timing after the tree (hold cells on
+it was not taken to detailed routing. Placement P10, the same netlist with
+each column's return merge moved into its own corridor (9da3deb), cut the
+routing estimate's overflow by 29% but placed at -95.8 ps on the front ends'
+own paths, so the placed target is not yet held from run to run. Timing after the tree (hold cells on
 the input register's outputs, the beat buffer's gated clocks) and the
 routing at the corridor's mouths are what keep the top open. The figures
 below name the runs that made them.
@@ -107,7 +110,7 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Transition, slice, B0 | 110 ps | no pin over the limit, worst 106.6 ps | `lds_slice_b0_rec` |
 | Static drop, slice share, B0 | 1% per rail | 0.634% VDD, 0.468% VSS | `lds_slice_b0_rec` |
 | B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 455 added, 22 resized (2.87%), 9 moved, largest move 0.810 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0` |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P9 (139bcdc): -13.5 ps placed (TNS -741.9 ps over 121 endpoints), -59.1 ps after the tree's setup repair and -135.5 ps after its hold repair, -156.7 ps on the global route (`u_fe_b/in_bank` into `old_pending`, behind a hold cell on the register's output); P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P9, P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P10 (139bcdc, return merges in their corridors, 9da3deb): -95.8 ps placed (TNS -9,221.0 ps over 324 endpoints); P9 (139bcdc, flow 2414104): -13.5 ps placed (TNS -741.9 ps over 121 endpoints), -59.1 ps after the tree's setup repair and -135.5 ps after its hold repair, -156.7 ps on the global route (`u_fe_b/in_bank` into `old_pending`, behind a hold cell on the register's output); P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P10, P9, P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
 | Hold at FF, top | 0 | P9: +5.0 ps after the tree's hold repair, -108.0 ps on the global route (a beat buffer word clocked 216.7 ps after its launch, through its slot's gate); P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P9, P7 and P6; top placements P3, P4 and P5 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
 | Static drop, top share | 2% per rail | P7: 2.005% VDD, 2.069% VSS, in the corridor; P6: 5.84% and 4.87% at the slices | `lds_p7`, `lds_p6` |
@@ -155,9 +158,6 @@ Closed:
   (`make -C flow/lds gds`).
 - The top's scan chains shift in simulation, all 32 (`scripts/scan_shift.sh
   lds`, on P6's stitched top and on its routed netlist).
-- The top's placed timing is within the target: P9 (139bcdc) placed at
-  -13.5 ps against -45 ps, TNS -741.9 ps over 121 endpoints, at the slow
-  corner with ideal clocks, after the placement's setup repair.
 - The top's placement ends with setup repair. The front end's release and
   switch no longer wait for the refusal bits or the head select (506c5ce), and
   every front-end clock-gate enable comes from a register set a cycle ahead
@@ -201,10 +201,12 @@ Open (each miss stands in `signoff/pending`):
   register's new bank and row outputs, ahead of both the pass select and the
   beat buffer, whose slot registers are clocked late behind their gates, and
   the worst hold path on the global route is a beat buffer word clocked
-  216.7 ps after its launch. The earlier front ends placed at -74.7 ps (P6),
-  -197.2 ps (P7) and -189.4 ps (P8), and their placed slack moved by more
-  than 100 ps from one placement to the next at one RTL; P9 is one
-  placement. On P7's global route the worst were `rst_n` into `u_fe_b`'s
+  216.7 ps after its launch. The placed target (-45 ps) was met once, by
+  P9; P10, the same netlist with the return merges moved after global
+  placement (the front ends' global placement unchanged), placed at
+  -95.8 ps on the front ends' own paths. The earlier front ends placed at
+  -74.7 ps (P6), -197.2 ps (P7) and -189.4 ps (P8), and their placed slack
+  moved by more than 100 ps from one placement to the next at one RTL. On P7's global route the worst were `rst_n` into `u_fe_b`'s
   input register (-390.5 ps, 520 um) and `paired` to `pass_open`
   (-369.0 ps), both answered in 139bcdc. The far crossbars'
   `far_hit` into the slices (-341.3 ps on P6) loses about 220 ps to the
@@ -261,7 +263,9 @@ pairs still cross the corridor, which 2414104 changed), built the same way;
 P8 is P7's placement stage with another front end, at four threads. Run P9
 is the top at 139bcdc (flow and grid of 2414104) from an empty build folder
 through the global route, eight threads, with the commands in
-`runs/lds/README.md`. Earlier
+`runs/lds/README.md`; P10 is P9's netlist placed with the flow of 9da3deb
+and both placements' routing estimates come from `make -C flow/lds
+congestion`. Earlier
 figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
 and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at

@@ -25,4 +25,5 @@ pictures.
 | Top run P7 at the current RTL: drain flags registered, slice chains in the RTL, slice centre feeds; and P8, P7's placement with another front end | 3483386, e4ed174 (P7); P8 with a front-end change that was not committed | P7: -197.2 ps placed, -345.1 ps after the tree, overflow 933 (M7 530 at the corridor crossing); P8: -189.4 ps placed, not taken | [lds/README.md](lds/README.md) |
 | Slice B0 stepping, `make slice-b0`, and its partial sign-off `lds_slice_b0` | 5ad1539 | 455 cells added, 22 resized (2.87%), largest move 0.810 um; 0 DRC markers; 20 checks pass: setup +8.7 ps, hold +3.5 ps (10 ps uncertainty), worst slew 106.6 ps, equal to A0's netlist, [frozen] unchanged | [lds_slice/README.md](lds_slice/README.md) |
 | Top run P9 from an empty build folder through the global route: bank and row ahead of the input register, its load without `rst_n`, pass bank registers per bank | 139bcdc (RTL), 2414104 (flow and grid) | -13.5 ps placed (target -45 ps met), -135.5 ps after the tree and hold repair, -156.7 ps and hold -108.0 ps on the global route; overflow 1,258 (M7 697) at half B's west column; 32 of 32 chains shift | [lds/README.md](lds/README.md) |
+| Top placement P10: P9's netlist with each column's return merge in its own corridor, and both placements' routing estimates | 9da3deb | estimate's overflow 12,895 -> 9,218 (M7 682 -> 214); placed -95.8 ps against P9's -13.5 ps on the front ends' own paths | [lds/README.md](lds/README.md) |
 | Slice B0 sign-off, `signoff run signoff/lds_slice_b0.toml --record` (`lds_slice_b0_rec`) | 5ad1539 (layout), 139bcdc (sign-off) | SIGNOFF PASS, 28 checks; power 45.02 mW, drop 0.634% / 0.468%; figures recorded | [lds_slice/README.md](lds_slice/README.md) |
