@@ -21,7 +21,8 @@ signed off: `signoff run signoff/lds_slice_b0.toml --record` gave SIGNOFF
 PASS with 28 checks passed (run `lds_slice_b0_rec`), and its figures stand
 in `runs/signoff.csv`.
 
-The top is routed but not closed. Run P6 (RTL 9d0a602) is the routed top with
+The top is not closed, and at the current RTL it is not yet routed. Run P6
+(RTL 9d0a602) is the routed top with
 GDS whose sign-off run `lds_p6` is recorded: setup -411.0 ps and hold
 -126.0 ps on its extracted routes, 16,091 router markers after two passes.
 Run P7 (RTL 3483386) was placed at -197.2 ps and routed through the same
@@ -33,10 +34,11 @@ the global route, which ends with 1,258 of overflow at the corridor's mouths;
 it was not taken to detailed routing. Placement P10, the same netlist with
 each column's return merge moved into its own corridor (9da3deb), cut the
 routing estimate's overflow by 29% but placed at -95.8 ps on the front ends'
-own paths, so the placed target is not yet held from run to run. Timing after the tree (hold cells on
-the input register's outputs, the beat buffer's gated clocks) and the
-routing at the corridor's mouths are what keep the top open. The figures
-below name the runs that made them.
+own paths, so the placed target is not yet held from run to run. The front
+ends' placed slack, timing after the tree (hold cells on the input
+register's outputs, the beat buffer's gated clocks) and the routing at the
+corridor's mouths are what keep the top open. The figures below name the
+runs that made them.
 
 ## Documents
 
