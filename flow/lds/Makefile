@@ -63,18 +63,28 @@ SETUP_REPAIR_ITERATIONS ?= 600
 # (-240.4 against -149.0 ps, with the slices' clock pins 70 ps apart on the routed clock nets).
 CLOCK_BALANCE_PERCENTILE ?= 0
 
-export STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
+# Distance in um beyond which a top clock gate is moved to its registers after global placement
+GATE_MOVE_DISTANCE ?= 100
+
+export GATE_MOVE_DISTANCE STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
 export UPPER_ADJUSTMENT
 
 # Overflow iterations of the global route; whether a route that ends with overflow, or a detailed route
-# that ends with DRC markers, goes on (1) or stops the stage (0)
-# Layers of the clock nets' routes
-CLOCK_LAYERS         ?= M2-M7
-GRT_ITERATIONS       ?= 30
-GRT_REPAIR_ROUNDS    ?= 2
-GRT_ALLOW_CONGESTION ?= 0
-ROUTE_ALLOW_MARKERS  ?= 0
-ROUTE_ITERATIONS     ?= 24
+# that ends with DRC markers, goes on (1) or stops the stage (0); layers of the clock nets' routes.
+# The defaults are those of the runs of record since P13: the global route ends with some overflow in the
+# corridor after 12 iterations, and the detailed route is capped at its first passes, so that a full run
+# reaches GDS and sign-off, whose DRC, LVS and routing checks then count what is left (signoff/pending).
+CLOCK_LAYERS         ?= M5-M7
+GRT_ITERATIONS       ?= 12
+GRT_REPAIR_ROUNDS    ?= 1
+GRT_ALLOW_CONGESTION ?= 1
+ROUTE_ALLOW_MARKERS  ?= 1
+ROUTE_ITERATIONS     ?= 1
+# Clock slew limit in ps at the slow corner for the clock repair on the global route (0 leaves it out), and
+# the slew and capacitance margin in percent of the repair after it
+CLOCK_SLEW_LIMIT     ?= 60
+GRT_SLEW_MARGIN      ?= 30
+export CLOCK_SLEW_LIMIT GRT_SLEW_MARGIN
 export ROUTE_ITERATIONS CLOCK_LAYERS GRT_ITERATIONS GRT_REPAIR_ROUNDS GRT_ALLOW_CONGESTION ROUTE_ALLOW_MARKERS
 export SETUP_REPAIR_TNS SETUP_REPAIR_ITERATIONS CLOCK_BALANCE_PERCENTILE
 
@@ -147,7 +157,8 @@ $(BUILD)/4_1_scan.odb: $(BUILD)/4_place.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_D
 $(BUILD)/5_cts.odb: $(BUILD)/4_1_scan.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log
 
-$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/setup.tcl $(COMMON_TCL) $(SDC_FILES)
+$(BUILD)/6_1_grt.odb: $(BUILD)/5_cts.odb $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/clock_slew.tcl $(FLOW_DIR)/setup.tcl \
+                      $(COMMON_TCL) $(SDC_FILES)
 	$(OPENROAD) $(FLOW_DIR)/grt.tcl 2>&1 | tee $(BUILD)/logs/6_1_grt.log
 
 $(BUILD)/6_2_route.odb: $(BUILD)/6_1_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/setup.tcl $(COMMON)/route.tcl

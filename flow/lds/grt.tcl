@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/paths.tcl
+source $::env(FLOW_DIR)/clock_slew.tcl
 
 read_views {slow fast}
 read_db [require_file $build/5_cts.odb]
@@ -39,20 +40,56 @@ step_time global_route
 estimate_parasitics -global_routing
 report_scene_slack "global route, before repair"
 
+report_slice_clocks slow
+report_slice_clocks fast
+
+# Repair the clock nets on the routes
+# clock_slew.tcl gives the reason: the routes lengthen some of the tree's nets, and the slices' clocks part.
+# Each round of sizing, and each pass of the slices' balancing, is legalized and routed again before the next
+# reads its slews and arrivals. CLOCK_SLEW_LIMIT=0 leaves it out.
+if {$::env(CLOCK_SLEW_LIMIT) > 0} {
+    set reroute {
+        detailed_placement -max_displacement {1000 200}
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    global_route -start_incremental
+    repair_clock_slew {clk reg_clk} $::env(CLOCK_SLEW_LIMIT) 8 $reroute
+    balance_slice_clocks BUFx4_ASAP7_75t_L 10 4 $reroute
+    detailed_placement -max_displacement {1000 200}
+    check_legal
+    global_route -end_incremental -congestion_report_file $reports/6_1_congestion_clocks.rpt
+    estimate_parasitics -global_routing
+    report_slice_clocks slow
+    report_slice_clocks fast
+    report_scene_slack "global route, clocks repaired"
+    step_time repair_clocks
+}
+
 # Repair on the routed parasitics
 # scan_en is left free during hold repair, as after the tree, so that shift paths keep their margin. Setup
-# repair leaves out buffering, as after the tree.
+# repair leaves out buffering, and is capped, as after the tree. Hold is repaired at the data pins first, as
+# after the tree (repair_hold_at_pins gives the reason). The slew margin is a share of the A0 limit of 150 ps:
+# at 30% it repairs to 105 ps, within B0's 110 ps, so that the B0 ECO is left few transition repairs, and the
+# 10 ps hold margin covers B0's 5 ps more of hold uncertainty (the top B0 ECO on run P14 found 55,702
+# transition violations against 110 ps and ran out of its hold buffer cap).
 # GRT_REPAIR_ROUNDS=0 leaves the repair to a later ECO: on placement P3 the first round's repair_design sat
 # at its first progress line for 55 minutes.
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+    step_time "repair_design, round $round"
     if {$::env(SETUP_REPAIR_TNS) > 0} {
-        repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering
+        repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering \
+            -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+        step_time "repair_timing, round $round"
     }
     unset_case_analysis [get_ports scan_en]
+    repair_hold_at_pins [register_data_pins] 10 10 3
     repair_hold_functional_first -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
     set_case_analysis 0 [get_ports scan_en]
+    step_time "repair_hold, round $round"
     detailed_placement -max_displacement {1000 200}
     check_legal
     global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt

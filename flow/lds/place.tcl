@@ -340,6 +340,61 @@ proc place_reset_gated_outputs {} {
 }
 place_reset_gated_outputs
 
+# Move far-flung clock gates to their registers
+# On placement P16 global placement put both clock gates of the far crossbar u_xbar_ab 265 um west of the
+# 198 and 268 registers they clock, in the west front end's strip, beside the front end that drives their
+# enables (P14 had them 32 and 46 um off). The tree builder then cloned the return gate for the registers in
+# the spine, and rst_n reached the clone's enable over 657 um through the original's enable gate, the
+# worst path after the tree's repair (-206.0 ps). A top clock gate more than GATE_MOVE_DISTANCE um from the
+# mean place of its registers goes there, with its enable gate (reset OR enable, in the gate's own module);
+# the enable's source register stays, as a path of about a period's length with its clock ahead of the gate.
+proc place_far_clock_gates {limit_um} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set limit [ord::microns_to_dbu $limit_um]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set gclk [[$inst findITerm GCLK] getNet]
+        if {$gclk eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$gclk getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set sink_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set sink_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$distance <= $limit} continue
+        set cells [list $inst]
+        set prefix [file dirname [$inst getName]]
+        set enable [[$inst findITerm ENA] getNet]
+        if {$enable ne "NULL"} {
+            foreach iterm [$enable getITerms] {
+                if {[$iterm isOutputSignal] && [file dirname [[$iterm getInst] getName]] eq $prefix} {
+                    lappend cells [$iterm getInst]
+                }
+            }
+        }
+        foreach cell $cells {
+            set master [$cell getMaster]
+            $cell setLocation [expr {min(max($sink_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+                [expr {min(max($sink_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        }
+        incr moved
+        puts [format "place: clock gate %s and %d enable cell(s) moved %.1f um to its %d registers at %.1f %.1f um" \
+            [$inst getName] [expr {[llength $cells] - 1}] [ord::dbu_to_microns $distance] [llength $xs] \
+            [ord::dbu_to_microns $sink_x] [ord::dbu_to_microns $sink_y]]
+    }
+    puts "place: $moved clock gates moved to their registers"
+}
+place_far_clock_gates $::env(GATE_MOVE_DISTANCE)
+
 step_time global_placement
 report_strips global
 write_db $build/4_place_global.odb
