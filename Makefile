@@ -80,6 +80,11 @@ b0-allowance:
 	ECO_START=build/lds_slice/final.odb ECO_FINAL=build/lds_slice_b0/final.odb $(OPENROAD_CHECK) scripts/eco_allowance.tcl
 	ECO_START=build/lds_slice/final.odb bash scripts/eco_allowance_fault.sh
 
+# B0 stepping of the top: the ECO on A0's routed top, on the slices' B0 views and GDS, and its allowance
+top-b0:
+	$(MAKE) -C flow/lds eco final gds STEPPING=B0
+	ECO_START=build/lds/final.odb ECO_FINAL=build/lds_b0/final.odb $(OPENROAD_CHECK) scripts/eco_allowance.tcl
+
 # Full rebuild and sign-off, slice first
 signoff:
 	$(MAKE) -C flow/lds_slice clean
@@ -91,6 +96,8 @@ signoff:
 	$(SIGNOFF) run signoff/lds_slice_b0.toml --out build/signoff/lds_slice_b0
 	$(MAKE) -C flow/lds all SLICE_VIEWS=$(CURDIR)/build/lds_slice
 	$(SIGNOFF) run signoff/lds.toml --out build/signoff/lds
+	$(MAKE) top-b0
+	$(SIGNOFF) run signoff/lds_b0.toml --out build/signoff/lds_b0
 	bash scripts/xcheck.sh
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift scan-shift-top cell-mix flat-timing
