@@ -59,9 +59,11 @@ SETUP_REPAIR_TNS ?= 20
 # Iterations of setup repair after the tree
 SETUP_REPAIR_ITERATIONS ?= 600
 # Share of the registers whose clock arrival sets the target of the tree's leaf balancing (0 leaves it out).
-# Off: on run P15 it helped at the tree stage (-61.1 against -116.1 ps) but not on the global route
-# (-240.4 against -149.0 ps, with the slices' clock pins 70 ps apart on the routed clock nets).
-CLOCK_BALANCE_PERCENTILE ?= 0
+# Run P15 (on P14's placement) ended the tree stage at -61.1 ps against -116.1 ps, but its global route put the
+# slices' clock pins 70 ps apart; the global route now repairs the clock nets and rebalances the slices. On
+# placement P17 the balanced tree (P17b) ended the tree stage at -105.8 ps against -132.0 ps, and read
+# -135.3 ps on the global route before repair against -190.6 ps.
+CLOCK_BALANCE_PERCENTILE ?= 0.97
 
 # Distance in um beyond which a top clock gate is moved to its registers after global placement
 GATE_MOVE_DISTANCE ?= 100
@@ -84,7 +86,9 @@ ROUTE_ITERATIONS     ?= 1
 # the slew and capacitance margin in percent of the repair after it
 CLOCK_SLEW_LIMIT     ?= 60
 GRT_SLEW_MARGIN      ?= 30
-export CLOCK_SLEW_LIMIT GRT_SLEW_MARGIN
+# Iterations of setup repair on the global route
+GRT_SETUP_ITERATIONS ?= 200
+export CLOCK_SLEW_LIMIT GRT_SLEW_MARGIN GRT_SETUP_ITERATIONS
 export ROUTE_ITERATIONS CLOCK_LAYERS GRT_ITERATIONS GRT_REPAIR_ROUNDS GRT_ALLOW_CONGESTION ROUTE_ALLOW_MARKERS
 export SETUP_REPAIR_TNS SETUP_REPAIR_ITERATIONS CLOCK_BALANCE_PERCENTILE
 

@@ -102,7 +102,7 @@ proc clock_net_worst_slew {driver} {
 
 # Size up the drivers of clock nets over limit_ps, for up to rounds rounds. Returns the number of resizes.
 # reestimate is the command that brings the parasitics up to date after a round.
-proc repair_clock_slew {ports limit_ps rounds reestimate} {
+proc repair_clock_slew {ports limit_ps rounds reestimate {split_nets 1}} {
     set resized 0
     set split [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -140,11 +140,16 @@ proc repair_clock_slew {ports limit_ps rounds reestimate} {
                 }
                 continue
             }
-            replace_cell $cell $next
+            # Swapped in the database: after replace_cell, repair_design stopped with EST-0104 on the routes
+            # The driver is held in place (FIRM), so that legalization moves its neighbours and its nets keep
+            # their routes
+            set inst [sta::sta_to_db_inst $cell]
+            $inst swapMaster [[ord::get_db] findMaster $next]
+            $inst setPlacementStatus FIRM
             incr changed
         }
         # A split buffer at the net's loads' centre drives them, in a round without sizing
-        if {!$changed} {
+        if {!$changed && $split_nets} {
             foreach driver $to_split {
                 lassign $driver kind object
                 set net [[sta::sta_to_db_pin $object] getNet]

@@ -67,8 +67,17 @@ step_time record
 # Repair transition, capacitance and hold on an incremental global route
 # scan_en is left free so that shift paths get hold repair too. The margins cover the change of a repaired
 # net's slew with its new route.
+# global_route takes its congestion iterations and whether overflow may stay from each call, the incremental
+# ones too, so both pass the flow's settings (grt.tcl gives the reason)
+proc incremental_route {which args} {
+    set options [list -$which -congestion_iterations $::env(GRT_ITERATIONS)]
+    if {$::env(GRT_ALLOW_CONGESTION)} {
+        lappend options -allow_congestion
+    }
+    global_route {*}$options {*}$args
+}
 remove_fillers
-global_route -start_incremental
+incremental_route start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2
@@ -164,7 +173,7 @@ dict for {name net} $dirty {
     }
 }
 puts "eco: [dict size $dirty] nets touched, wires of $cleared cleared"
-global_route -end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
+incremental_route end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
 
 # Clear every other signal net's wires too
 # The detailed router routes every net that has guides. On the slice, with only the touched nets cleared, it
@@ -181,8 +190,9 @@ puts "eco: wires of $cleared nets cleared in all"
 step_time repair
 
 # Route the cleared nets
+# As in A0's route, ROUTE_ALLOW_MARKERS=1 skips the mending rounds and takes the markers on to sign-off's DRC
 source $::env(COMMON)/route.tcl
-set marker_count [route_rounds 6_4_eco]
+set marker_count [route_rounds 6_4_eco [expr {$::env(ROUTE_ALLOW_MARKERS) ? 0 : 2}]]
 
 # Fill the rows again
 set fillers {}
@@ -197,9 +207,12 @@ step_time fill
 
 # Check the routes and time the result
 puts "eco: $marker_count DRC markers"
-if {![design_is_routed] || $marker_count} {
+if {![design_is_routed] || ($marker_count && !$::env(ROUTE_ALLOW_MARKERS))} {
     write_db $build/6_4_eco_failed.odb
     error "the ECO's routing left $marker_count DRC markers or unrouted nets"
+}
+if {$marker_count} {
+    puts "eco: $marker_count DRC markers left, written on (ROUTE_ALLOW_MARKERS=1)"
 }
 
 # Write the database before extraction, which drops the router's patches

@@ -35,6 +35,19 @@ if {[catch {global_route {*}$grt_options} message]} {
     error "global route: $message"
 }
 step_time global_route
+write_db $build/6_1_grt_routed.odb
+
+# Incremental global routes
+# global_route takes its congestion iterations (50 unless given) and whether overflow may stay from each call,
+# -start_incremental and -end_incremental too: on run P17 a bare -end_incremental after the clock repair's
+# first round ran single-threaded for over 13 minutes. Each call here passes the stage's settings.
+proc incremental_route {which iterations args} {
+    set options [list -$which -congestion_iterations $iterations]
+    if {$::env(GRT_ALLOW_CONGESTION)} {
+        lappend options -allow_congestion
+    }
+    global_route {*}$options {*}$args
+}
 
 # Time on the routes
 estimate_parasitics -global_routing
@@ -45,22 +58,19 @@ report_slice_clocks fast
 
 # Repair the clock nets on the routes
 # clock_slew.tcl gives the reason: the routes lengthen some of the tree's nets, and the slices' clocks part.
-# Each round of sizing, and each pass of the slices' balancing, is legalized and routed again before the next
-# reads its slews and arrivals. CLOCK_SLEW_LIMIT=0 leaves it out.
+# The clock drivers are sized on the routes as they stand, outside an incremental route, so that the clock
+# nets keep their routes: on run P17b, sized inside one, the incremental route rerouted the sized drivers'
+# nets after all others, and the top registers' mean clock arrival went from 675.8 ps (estimated on the old
+# routes) to 777.8 ps, the slices to 834 to 992 ps, and hold to -167.0 ps. Nets are not split here, and the
+# slices are not rebalanced, since a new net would have no route. A placement estimate comes before each
+# routed one, since the swapped drivers leave their nets' parasitics marked invalid and repair_design then
+# stops (EST-0104; seen on the slice's global route). CLOCK_SLEW_LIMIT=0 leaves it out.
 if {$::env(CLOCK_SLEW_LIMIT) > 0} {
-    set reroute {
-        detailed_placement -max_displacement {1000 200}
-        global_route -end_incremental
+    set reestimate {
+        estimate_parasitics -placement
         estimate_parasitics -global_routing
-        global_route -start_incremental
     }
-    global_route -start_incremental
-    repair_clock_slew {clk reg_clk} $::env(CLOCK_SLEW_LIMIT) 8 $reroute
-    balance_slice_clocks BUFx4_ASAP7_75t_L 10 4 $reroute
-    detailed_placement -max_displacement {1000 200}
-    check_legal
-    global_route -end_incremental -congestion_report_file $reports/6_1_congestion_clocks.rpt
-    estimate_parasitics -global_routing
+    repair_clock_slew {clk reg_clk} $::env(CLOCK_SLEW_LIMIT) 8 $reestimate 0
     report_slice_clocks slow
     report_slice_clocks fast
     report_scene_slack "global route, clocks repaired"
@@ -69,7 +79,8 @@ if {$::env(CLOCK_SLEW_LIMIT) > 0} {
 
 # Repair on the routed parasitics
 # scan_en is left free during hold repair, as after the tree, so that shift paths keep their margin. Setup
-# repair leaves out buffering, and is capped, as after the tree. Hold is repaired at the data pins first, as
+# repair leaves out buffering, and is capped (GRT_SETUP_ITERATIONS; after the tree, 600 iterations took
+# 1,623 s on run P17b). Hold is repaired at the data pins first, as
 # after the tree (repair_hold_at_pins gives the reason). The slew margin is a share of the A0 limit of 150 ps:
 # at 30% it repairs to 105 ps, within B0's 110 ps, so that the B0 ECO is left few transition repairs, and the
 # 10 ps hold margin covers B0's 5 ps more of hold uncertainty (the top B0 ECO on run P14 found 55,702
@@ -77,12 +88,12 @@ if {$::env(CLOCK_SLEW_LIMIT) > 0} {
 # GRT_REPAIR_ROUNDS=0 leaves the repair to a later ECO: on placement P3 the first round's repair_design sat
 # at its first progress line for 55 minutes.
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-    global_route -start_incremental
+    incremental_route start_incremental $::env(GRT_ITERATIONS)
     repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
     step_time "repair_design, round $round"
     if {$::env(SETUP_REPAIR_TNS) > 0} {
         repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering \
-            -max_iterations $::env(SETUP_REPAIR_ITERATIONS)
+            -max_iterations $::env(GRT_SETUP_ITERATIONS)
         step_time "repair_timing, round $round"
     }
     unset_case_analysis [get_ports scan_en]
@@ -92,7 +103,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
     step_time "repair_hold, round $round"
     detailed_placement -max_displacement {1000 200}
     check_legal
-    global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+    incremental_route end_incremental $::env(GRT_ITERATIONS) -congestion_report_file $reports/6_1_congestion_repair.rpt
     estimate_parasitics -global_routing
     report_scene_slack "global route, repair round $round"
 }

@@ -91,15 +91,15 @@ steps side by side on fixed cores and prints a summary line:
 | `scripts/lockstep.sh REV` | Lockstep simulation of the top against the RTL of an earlier revision, every output compared in every cycle; `--fault` plants a fault that it must find (outside CI) |
 | `make slice` | Slice to GDS, with its LEF, Liberty per corner, netlist and SPEF |
 | `make slice-b0`, `make b0-allowance` | The slice's B0 stepping: `make -C flow/lds_slice eco final gds views STEPPING=B0` on A0's routed slice into `build/lds_slice_b0`, then the allowance check (3% of cells changed, no A0 cell moved over 2 um) and its planted fault |
-| `make -C flow/lds eco final gds STEPPING=B0` | The top's B0 stepping on A0's routed top and the slices' B0 views, into `build/lds_b0`; not yet run |
+| `make top-b0` | The top's B0 stepping: `make -C flow/lds eco final gds STEPPING=B0` on A0's routed top and the slices' B0 views, into `build/lds_b0`, then the allowance check; `signoff run signoff/lds_b0.toml` signs it off with B0's limits |
 | `make place` | Top through placement on the placed slice's views |
-| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global and detailed routing, fill, final views and GDS; `GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1` let a first pass go on with overflow and markers, `ROUTE_ITERATIONS`, `GRT_ITERATIONS`, `GRT_REPAIR_ROUNDS` and `CLOCK_LAYERS` set the routing stages |
+| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global route with its clock and repair round, detailed routing, fill, final views and GDS; the defaults (`GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1 ROUTE_ITERATIONS=1 GRT_ITERATIONS=12 CLOCK_LAYERS=M5-M7`) let the run go on with its overflow and markers for sign-off to count; `CLOCK_SLEW_LIMIT`, `GRT_SLEW_MARGIN`, `GRT_SETUP_ITERATIONS` and `CLOCK_BALANCE_PERCENTILE` set the clock and repair steps |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
 | `make cell-mix` | SLVT share and hold-buffer area of the routed slice, and the planted fault |
 | `make flat-timing` | Flat timing of the routed top with its own and each slice's netlist and SPEF, every mode and corner |
-| `make signoff` | Both levels from a clean build, the slice's B0 stepping, `signoff run` on each, and the own checks |
+| `make signoff` | Both levels from a clean build, both B0 steppings, `signoff run` on each, and the own checks |
 
 ## Targets and results
 
