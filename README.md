@@ -38,9 +38,19 @@ repair (9d28b33): from P14's placement its tree stage ends at -61.1 ps with
 hold met, against P14's -116.1 ps. P14's route left most of its markers in the front ends'
 strips, which placement filled to 66%; sized at 50% (placement P16, now the
 flow's default, die 545.184 x 199.800 um) they fill to 56%, and the same
-netlist places at -24.1 ps. The routing at the corridor's mouths and in the
-strips, the top's setup and hold on its routes, its drop and its B0
-stepping keep the top open. The figures below name the runs that made them.
+netlist places at -24.1 ps. Placement P17 moves far-flung clock gates to
+their registers (1df9c38) and places at -16.2 ps; with the tree balanced
+at its leaves (P17b, now the default) its tree stage ends at -105.8 ps with
+hold met, and its global route at 145 of overflow (P14: 318). On the route
+the clock arrives later and unevenly (half A's slices up to 99 ps after
+the registers' mean); sizing the clock drivers there (ef485e5) narrows the
+registers' spread but leaves half A's slices 78 to 79 ps late, setup
+-139.4 ps and hold -80.1 ps before the route's repair. P17b has not been
+routed in detail; P14 remains the top's routed layout of record, with its
+sign-off run `lds_p14`. The
+routing at the corridor's mouths and in the strips, the top's setup and
+hold on its routes, its clock on the routes, its drop and its B0 stepping
+keep the top open. The figures below name the runs that made them.
 
 ## Documents
 
@@ -235,7 +245,17 @@ Open (each miss stands in `signoff/pending`):
   strips sized at 50% (placement P16, now the flow's default) the same
   netlist places at -24.1 ps, but P16's tree stage ended at -206.0 ps on
   `rst_n`'s 640 to 660 um paths to the far crossbars' clock-gate enables
-  (P14: -116.1 ps), and P16 was not routed. After P14's
+  (P14: -116.1 ps), and P16 was not routed. Placement P17 moves those gates
+  to their registers (they lay 264 um away) and places at -16.2 ps; its
+  tree stage ends at -132.0 ps, and at -105.8 ps with the leaves balanced
+  (P17b), hold met in both, the worst paths again the core ports into the
+  front ends' input registers, where hold repair costs about 50 ps of setup.
+  On P17b's global route the clock arrives 76 ps later on average than the
+  tree stage estimated and the slices part by 99 ps; sizing the clock
+  drivers on the route (ef485e5) gives setup -139.4 ps and hold -77.7 /
+  -80.1 ps before the repair round, and the slices of half A stay 78 to
+  79 ps late, which the flow cannot yet mend without rerouting clock nets
+  (`runs/lds/README.md`, run P17). After P14's
   tree, hold repair took setup from -46.4 to -116.1 ps on the core ports'
   paths into the front ends' input registers: their budgets count from the
   registers' mean clock arrival, and the tree clocks those registers about
@@ -254,8 +274,9 @@ Open (each miss stands in `signoff/pending`):
   passes, left 16,859 markers: 12,665 of them in the front ends' strips (west
   6,601, east 6,064), where the cells fill 66% of the rows, and 8,493 on M2.
   The flow now sizes them at 50% (placement P16: 55.5% and 55.8% after
-  placement); no route of that floorplan has been made. The outline is 2.73
-  times as wide as tall.
+  placement); P17b's global route of that floorplan ends with 145 of
+  overflow (M6 87, M7 35), and no detailed route of it has been made. The
+  outline is 2.73 times as wide as tall.
 - The top's static drop reads 1.988% on VDD and 2.336% on VSS on P14
   (`lds_p14`; P7: 2.005% and 2.069%) against 2%, down from 5.84% and 4.87% on P6: the slices are fed
   at their column centres and M9 runs every 16.2 um. The worst cells now sit
@@ -265,12 +286,14 @@ Open (each miss stands in `signoff/pending`):
 - The slice's B0 limits restate the locked slice limits with B0's hold
   uncertainty and transition limit, since included limits cannot override one
   another, so its sign-off run includes no locked limits file.
-- The top's B0 stepping (`make -C flow/lds eco final gds STEPPING=B0`) ran
-  once, on P14, and stopped on its allowance: for B0's 110 ps transition
-  limit `repair_design` added 11,532 buffers, and hold repair then reached
-  its 2% cap (RSZ-0060) with -100 ps left, against an allowance of 2,615
-  cells. A0 must end with hold met and a transition margin on its routes
-  first.
+- The top's B0 stepping (`make top-b0`, signed off by
+  `signoff/lds_b0.toml`) ran once, on P14, and stopped on its allowance: for
+  B0's 110 ps transition limit `repair_design` added 11,532 buffers, and hold
+  repair then reached its 2% cap (RSZ-0060) with -100 ps left, against an
+  allowance of 2,615 cells. A0 must end with hold met and a transition margin
+  on its routes first; the global route's repair round now repairs slew to
+  105 ps and hold with a 10 ps margin for that, not yet through a detailed
+  route. `signoff/lds_b0.toml` has not been run.
 - Two mutant survivors of the top's draw at 71e7585 (28 and 99) change
   nothing the specification defines, but the tool's proof does not settle
   them.
@@ -325,7 +348,12 @@ rebuilt there (`lds_slice_s13`); its sign-off run is `lds_p14`, and
 database taken through the tree stage of 9d28b33 with
 `CLOCK_BALANCE_PERCENTILE=0.97` and through the global route, seven threads
 on cores 8 to 14. P16 is P14's netlist placed with `STRIP_UTIL=0.50` on
-cores 0 to 7, eight threads. Earlier
+cores 0 to 7, eight threads. P17 is P16's netlist placed and taken
+through the tree stage with the flow of 1df9c38 from P16's floorplan and
+grid, eight threads on cores 0 to 7; P17b is P17's stitched database taken
+through the tree stage with `CLOCK_BALANCE_PERCENTILE=0.97`, seven threads
+on cores 8 to 14, and through the global route with the flow of ef485e5,
+eight threads on cores 0 to 7. Earlier
 figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
 and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at

@@ -37,3 +37,4 @@ pictures.
 | Top run P14 from an empty build folder: hold repair at the registers' pins, then the resizer | 71e7585 (RTL), e4eed69 (flow) | -50.0 ps placed; tree -191.1 ps, setup repair -46.4 ps, after hold repair -116.1 ps (port paths into the front ends' late-clocked input registers), hold +10.1 / +5.8 ps, hold cells 7.9%; global route overflow 318, -149.0 ps, hold -94.0 / -83.8 ps; routed (two passes, 16,859 markers, 12,665 in the front ends' strips), filled and streamed: -174.6 ps, hold -114.2 ps extracted; SLVT 7.54%, hold cells 7.88%; sign-off `lds_p14` (recorded) SIGNOFF FAIL, 20 passed: setup -222.2 ps, hold -114.2 ps, drop 2.336%, 1,219 shorts; 32 of 32 chains shift; B0 stopped by its allowance | [lds/README.md](lds/README.md) |
 | Top run P15: P14's placement with the tree balanced at its leaves | 9d28b33 | 1,950 leaf buffers; tree stage -61.1 ps (P14 -116.1 ps), hold +4.8 / +6.1 ps, hold cells 6.6%; global route -240.4 ps (P14 -149.0 ps), overflow 372: the routed clock nets undo the balance, left off | [lds/README.md](lds/README.md) |
 | Top placement P16: front-end strips sized at 50% | 71e7585 (RTL), fa583e9 with `STRIP_UTIL=0.50` | strips 55.5% / 55.8% after placement (P14 66%), -24.1 ps placed (P14 -50.0 ps), die 545.184 x 199.800 um; the flow's default since; its tree stage ended at -206.0 ps (`rst_n` into the far crossbars' gate enables), hold met, not routed | [lds/README.md](lds/README.md) |
+| Top placement P17: far clock gates moved to their registers; its tree stage plain and balanced (P17b); P17b's global route with clock-driver sizing, three ways | 71e7585 (RTL), 1df9c38 and ef485e5 (flow) | -16.2 ps placed (P16 -24.1 ps); tree stage -132.0 ps (P17) and -105.8 ps (P17b), hold met; global route overflow 145, -135.3 ps, hold -74.7 / -69.8 ps, slices 699.9 to 798.9 ps against a mean of 700.2 ps; with the drivers sized on the routes -139.4 ps, hold -77.7 / -80.1 ps, half A's slices 78 ps late; sizing inside an incremental route rerouted the clock nets and lost 100 ps of clock; not routed in detail | [lds/README.md](lds/README.md) |

@@ -1121,6 +1121,98 @@ So the wider strips ease placement but, on this run, leave the tree stage
 90 ps worse than P14's (-116.1 ps), on `rst_n`'s 640 to 660 um paths to the
 crossbars' gate enables, which P14 did not show. P16 was not routed.
 
+## Run P17: far clock gates moved to their registers (71e7585)
+
+P16's worst paths after the tree ran from `rst_n` to the enables of the far
+crossbar `u_xbar_ab`'s two clock gates, which global placement had put 264 um
+west of their registers, in the west front end's strip (P14: 32 and 46 um).
+The tree builder cloned the return gate for the registers in the spine, and
+`rst_n` reached the clone over 657 um through the original's enable gate.
+Placement now moves a top clock gate that lies more than 100 um
+(`GATE_MOVE_DISTANCE`) from its registers' mean place there, with its enable
+gate, before `repair_design` (1df9c38). P17 is P16's netlist (RTL 71e7585)
+placed again with it, from P16's floorplan and grid, eight threads on cores
+0 to 7:
+
+    make -C flow/lds cts SLICE_VIEWS=$PWD/build/lds_slice CPUS=0-7 THREADS=8 BUILD=$PWD/build/lds_p17
+
+```
+place: clock gate u_xbar_ab/lanes_gate/gate and 1 enable cell(s) moved 264.3 um to its 268 registers at 274.5 100.0 um
+place: clock gate u_xbar_ab/ret_gate/gate and 1 enable cell(s) moved 264.3 um to its 198 registers at 268.3 103.8 um
+```
+
+P17b is P17's stitched placement with the tree's leaves balanced to the 97th
+percentile of the registers' arrivals (`CLOCK_BALANCE_PERCENTILE=0.97`,
+1,971 buffers), seven threads on cores 8 to 14.
+
+| | P16 | P17 | P17b |
+|---|---|---|---|
+| Placed setup, slow, ideal clocks | -24.1 ps, TNS -3,596.7 ps (395) | -16.2 ps, TNS -219.8 ps (114) | (P17's) |
+| Tree stage, before repair | -478.1 ps | -155.1 ps, hold -109.5 / -84.2 ps | -205.8 ps, hold -77.6 / -54.4 ps |
+| After setup repair (600 iterations) | -251.5 ps | -84.7 ps | -48.6 ps |
+| After hold repair, legalized | -206.0 ps, hold +10.9 / +5.9 ps | -132.0 ps, hold +11.8 / +4.2 ps | -105.8 ps, hold +9.1 / +5.4 ps |
+| Top registers' clock, slow (mean, max) | 575.3 ps | 573.0, 639.6 ps | 624.2, 648.7 ps |
+| Hold cells | 6.4% of cell area | 6.7% | 6.4% |
+| Tree stage time | 1,902 s | 1,807 s | 2,314 s |
+
+In both trees hold repair took about 50 ps of setup from the core ports'
+paths into the front ends' input registers (`b_req_valid` to
+`u_fe_b/in_row[26]` in P17b): delay at the registers' pins alone
+(`repair_hold_at_pins`) mended none of the fast corner's worst misses, and
+the resizer's repair of the rest put delay where setup paid for it.
+
+### Global route of P17b, and its clock repair
+
+`make -C flow/lds grt ... BUILD=$PWD/build/lds_p17b`, eight threads on cores
+0 to 7. The global route took 1,075 to 1,189 s in each attempt and ended
+with 145 of overflow (M6 87, M7 35, M4 13; P14: 318, P17: 177). On its
+routes, before any repair:
+
+| | Setup, slow | Hold, slow / fast | Top registers' clock, slow: mean, max | Slices' clock, slow (pin + 221.0 ps inside) |
+|---|---|---|---|---|
+| P17 | -190.6 ps | -61.7 / -86.9 ps | 647.9, 724.5 ps | 719.9 to 789.6 ps |
+| P17b | -135.3 ps | -74.7 / -69.8 ps | 700.2, 799.5 ps | 699.9 to 798.9 ps |
+
+The routes slow the clock against the tree stage's estimate (P17b: the
+registers' mean from 624.2 to 700.2 ps), unevenly, and they slow the
+slices most: half A's slices by up to 165 ps. On run P14's global route,
+where half B's slices were 65 ps late, a session of its own found the cause
+on one net: the leaf buffer (BUFx8) that drives half B's four slice clock
+buffers saw 26.6 fF on placement wires and 60.4 fF on the route, 106.5 ps of
+slew at the slice buffers' inputs, and 146 to 149 ps through them.
+
+`flow/lds/clock_slew.tcl` sizes up each clock driver whose net has a load
+over 60 ps at the slow corner, round by round, and (where allowed) splits a
+net whose driver is at the top of its ladder and puts a buffer ahead of each
+slice clocked more than 10 ps before the registers' mean. Three ways of
+running it on the route were tried:
+
+1. On P14's global route, in a session of its own, each round legalized and
+   routed again (that session's incremental routes had no routes of the
+   stage in memory): slices 677.0 to 700.5 ps against a mean of 684.8 ps,
+   hold -41.5 / -42.6 ps (from -94.0 / -83.8 ps), setup -191.4 ps (from
+   -149.0 ps: `u_xbar_ab/far_hit` into half B's slices, launched from a leaf
+   behind two wire buffers at 761.7 ps), 17 register clock pins over 60 ps.
+2. In P17b's stage, rounds on the routed estimate inside one incremental
+   route, which then routed the changed nets: estimated, mean 675.8 ps,
+   slices 666.9 to 697.7 ps, hold -22.4 / -27.3 ps; routed, mean 777.8 ps,
+   max 910.0 ps, slices 833.1 to 991.6 ps, setup -268.1 ps, hold -151.2 /
+   -167.0 ps. The incremental route rerouted the nets of the 274 drivers that
+   the eight rounds sized or split after all the others, around them. Each
+   incremental route took about
+   nine minutes (628 s for this step), and a bare `-end_incremental` (50
+   congestion iterations, overflow not allowed) over 13 minutes. Stopped.
+3. In P17b's stage, sizing only, outside any incremental route, the drivers
+   held in place, so that the clock nets keep their routes (ef485e5): in
+   five rounds 231 drivers sized up, 21 nets left over 60 ps (worst
+   130.2 ps) at the top of their ladders, mean 679.9 ps, max 752.7 ps,
+   slices 661.7 to 759.0 ps, setup -139.4 ps, hold -77.7 / -80.1 ps.
+
+A first attempt at 2 stopped in `repair_design` with EST-0104 (inconsistent
+parasitics state); trials on the slice's global route showed that any
+swapped driver (by `replace_cell` or `swapMaster`) leaves that state, and
+that a placement estimate before the routed one clears it.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
