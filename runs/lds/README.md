@@ -1208,6 +1208,11 @@ running it on the route were tried:
    130.2 ps) at the top of their ladders, mean 679.9 ps, max 752.7 ps,
    slices 661.7 to 759.0 ps, setup -139.4 ps, hold -77.7 / -80.1 ps.
 
+Pictures: `lds_p17b_cts.png` (P17b after the tree stage, shaded by cell
+density) and `lds_p17b_grt_congestion.png` (P17b's global route before
+repair: 63 overflowing gcells over the slices, at the corridor's mouths by
+the inner columns' bus edges and at half B's east column).
+
 A first attempt at 2 stopped in `repair_design` with EST-0104 (inconsistent
 parasitics state); trials on the slice's global route showed that any
 swapped driver (by `replace_cell` or `swapMaster`) leaves that state, and
