@@ -1208,6 +1208,15 @@ running it on the route were tried:
    130.2 ps) at the top of their ladders, mean 679.9 ps, max 752.7 ps,
    slices 661.7 to 759.0 ps, setup -139.4 ps, hold -77.7 / -80.1 ps.
 
+Where half A's slices lose their time on P17b's route (before the sizing,
+slow corner, `u_slice_a0` against `u_slice_b2`): the trunk to half A's leaf
+takes 366.7 ps against half B's 285.1 ps (`clkbuf_1_0_2_clk` 82.2 ps and
+`clkbuf_2_0_0_clk` 77.6 ps on long nets); each half's leaf buffer (BUFx8)
+drives its four slice clock buffers over 46 to 48 fF, with 86 to 88 ps of
+slew, and 70 to 86 ps through the slice buffer; and the tree stage's leaf
+balancing had put two BUFx4 after each slice's clock buffer (about 66 ps),
+sized for the tree stage's earlier estimate of the slices' pins.
+
 Pictures: `lds_p17b_cts.png` (P17b after the tree stage, shaded by cell
 density) and `lds_p17b_grt_congestion.png` (P17b's global route before
 repair: 63 overflowing gcells over the slices, at the corridor's mouths by
