@@ -78,7 +78,9 @@ export UPPER_ADJUSTMENT
 # reaches GDS and sign-off, whose DRC, LVS and routing checks then count what is left (signoff/pending).
 CLOCK_LAYERS         ?= M5-M7
 GRT_ITERATIONS       ?= 12
-GRT_REPAIR_ROUNDS    ?= 1
+# The repair round is off: on run P17b its repair_design (30% margin, 90,456 nets) did not pass its first
+# progress line in 38 minutes, and was stopped
+GRT_REPAIR_ROUNDS    ?= 0
 GRT_ALLOW_CONGESTION ?= 1
 ROUTE_ALLOW_MARKERS  ?= 1
 ROUTE_ITERATIONS     ?= 1

@@ -103,7 +103,7 @@ steps side by side on fixed cores and prints a summary line:
 | `make slice-b0`, `make b0-allowance` | The slice's B0 stepping: `make -C flow/lds_slice eco final gds views STEPPING=B0` on A0's routed slice into `build/lds_slice_b0`, then the allowance check (3% of cells changed, no A0 cell moved over 2 um) and its planted fault |
 | `make top-b0` | The top's B0 stepping: `make -C flow/lds eco final gds STEPPING=B0` on A0's routed top and the slices' B0 views, into `build/lds_b0`, then the allowance check; `signoff run signoff/lds_b0.toml` signs it off with B0's limits |
 | `make place` | Top through placement on the placed slice's views |
-| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global route with its clock and repair round, detailed routing, fill, final views and GDS; the defaults (`GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1 ROUTE_ITERATIONS=1 GRT_ITERATIONS=12 CLOCK_LAYERS=M5-M7`) let the run go on with its overflow and markers for sign-off to count; `CLOCK_SLEW_LIMIT`, `GRT_SLEW_MARGIN`, `GRT_SETUP_ITERATIONS` and `CLOCK_BALANCE_PERCENTILE` set the clock and repair steps |
+| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global route with its clock-driver sizing (and a repair round with `GRT_REPAIR_ROUNDS=1`), detailed routing, fill, final views and GDS; the defaults (`GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1 ROUTE_ITERATIONS=1 GRT_ITERATIONS=12 CLOCK_LAYERS=M5-M7`) let the run go on with its overflow and markers for sign-off to count; `CLOCK_SLEW_LIMIT`, `GRT_SLEW_MARGIN`, `GRT_SETUP_ITERATIONS` and `CLOCK_BALANCE_PERCENTILE` set the clock and repair steps |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
@@ -291,9 +291,11 @@ Open (each miss stands in `signoff/pending`):
   B0's 110 ps transition limit `repair_design` added 11,532 buffers, and hold
   repair then reached its 2% cap (RSZ-0060) with -100 ps left, against an
   allowance of 2,615 cells. A0 must end with hold met and a transition margin
-  on its routes first; the global route's repair round now repairs slew to
-  105 ps and hold with a 10 ps margin for that, not yet through a detailed
-  route. `signoff/lds_b0.toml` has not been run.
+  on its routes first. The global route's repair round is written for that
+  (slew to 105 ps, hold with a 10 ps margin) but off by default
+  (`GRT_REPAIR_ROUNDS=0`): on P17b its `repair_design` did not pass its
+  first progress line (90,456 nets) in 38 minutes and was stopped.
+  `signoff/lds_b0.toml` has not been run.
 - Two mutant survivors of the top's draw at 71e7585 (28 and 99) change
   nothing the specification defines, but the tool's proof does not settle
   them.

@@ -1208,6 +1208,12 @@ running it on the route were tried:
    130.2 ps) at the top of their ladders, mean 679.9 ps, max 752.7 ps,
    slices 661.7 to 759.0 ps, setup -139.4 ps, hold -77.7 / -80.1 ps.
 
+After the sizing (3), P17b's repair round started: its `repair_design`
+(slew and capacitance at a 30% margin) sat on its first progress line,
+90,456 nets remaining, for 38 minutes, and the stage was stopped there. The
+repair round is off by default since (`GRT_REPAIR_ROUNDS=0`, as on P14), and
+P17b has no repaired global route and no detailed route.
+
 Where half A's slices lose their time on P17b's route (before the sizing,
 slow corner, `u_slice_a0` against `u_slice_b2`): the trunk to half A's leaf
 takes 366.7 ps against half B's 285.1 ps (`clkbuf_1_0_2_clk` 82.2 ps and
