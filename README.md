@@ -361,5 +361,6 @@ and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at
 e9fe132, and the same run at 849991c, 3483386, 139bcdc, 7b20f24 and 71e7585
 gave the same figures; the top's mutant and coverage figures come from
-`--only coverage,mutants` at 71e7585 (`mutants_lds_s12`), and CI on a clean
-clone of 20413c1 passed all 18 steps.
+`--only coverage,mutants` at 71e7585 (`mutants_lds_s12`), and `.ci/run` on a
+clean clone with an empty HOME passed all 18 steps at ef485e5 and again at
+4719963.
