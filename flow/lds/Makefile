@@ -58,6 +58,9 @@ export FLOW_DIR PROJECT COMMON BUILD RTL_DIR PLATFORM_DIR THREADS STEPPING A0_BU
 SETUP_REPAIR_TNS ?= 20
 # Iterations of setup repair after the tree
 SETUP_REPAIR_ITERATIONS ?= 600
+# Slew and capacitance margin in percent of the tree stage's last repair_design (cts.tcl gives the reason)
+TREE_SLEW_MARGIN ?= 30
+export TREE_SLEW_MARGIN
 # Share of the registers whose clock arrival sets the target of the tree's leaf balancing (0 leaves it out).
 # Run P15 (on P14's placement) ended the tree stage at -61.1 ps against -116.1 ps, but its global route put the
 # slices' clock pins 70 ps apart; the global route now repairs the clock nets and rebalances the slices. On
@@ -78,19 +81,20 @@ export UPPER_ADJUSTMENT
 # reaches GDS and sign-off, whose DRC, LVS and routing checks then count what is left (signoff/pending).
 CLOCK_LAYERS         ?= M5-M7
 GRT_ITERATIONS       ?= 12
-# The repair round is off: on run P17b its repair_design (30% margin, 90,456 nets) did not pass its first
-# progress line in 38 minutes, and was stopped
-GRT_REPAIR_ROUNDS    ?= 0
+# Rounds of hold repair at the pins on the global route (grt.tcl gives why the resizer's repairs are left out)
+GRT_REPAIR_ROUNDS    ?= 1
 GRT_ALLOW_CONGESTION ?= 1
 ROUTE_ALLOW_MARKERS  ?= 1
-ROUTE_ITERATIONS     ?= 1
-# Clock slew limit in ps at the slow corner for the clock repair on the global route (0 leaves it out), and
-# the slew and capacitance margin in percent of the repair after it
+# Detailed routing ends after pass ROUTE_ITERATIONS (passes count from 0). Run P14 ended its two passes
+# (ROUTE_ITERATIONS=1) with 16,859 markers, each pass about 16 minutes on 8 threads; later passes work only
+# where markers are left.
+ROUTE_ITERATIONS     ?= 4
+# Clock slew limit in ps at the slow corner for the clock repair on the global route (0 leaves it out)
 CLOCK_SLEW_LIMIT     ?= 60
-GRT_SLEW_MARGIN      ?= 30
-# Iterations of setup repair on the global route
-GRT_SETUP_ITERATIONS ?= 200
-export CLOCK_SLEW_LIMIT GRT_SLEW_MARGIN GRT_SETUP_ITERATIONS
+# Congestion iterations of the incremental route in which the global route's repair round works; its end
+# takes GRT_ITERATIONS
+GRT_INCREMENTAL_ITERATIONS ?= 0
+export CLOCK_SLEW_LIMIT GRT_INCREMENTAL_ITERATIONS
 export ROUTE_ITERATIONS CLOCK_LAYERS GRT_ITERATIONS GRT_REPAIR_ROUNDS GRT_ALLOW_CONGESTION ROUTE_ALLOW_MARKERS
 export SETUP_REPAIR_TNS SETUP_REPAIR_ITERATIONS CLOCK_BALANCE_PERCENTILE
 

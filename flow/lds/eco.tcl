@@ -64,22 +64,17 @@ set change_limit [expr {int(0.03 * $logic_cells)}]
 puts "eco: $logic_cells cells, at most $change_limit may be added or resized"
 step_time record
 
-# Repair transition, capacitance and hold on an incremental global route
-# scan_en is left free so that shift paths get hold repair too. The margins cover the change of a repaired
-# net's slew with its new route.
-# global_route takes its congestion iterations and whether overflow may stay from each call, the incremental
-# ones too, so both pass the flow's settings (grt.tcl gives the reason)
-proc incremental_route {which args} {
-    set options [list -$which -congestion_iterations $::env(GRT_ITERATIONS)]
-    if {$::env(GRT_ALLOW_CONGESTION)} {
-        lappend options -allow_congestion
-    }
-    global_route {*}$options {*}$args
-}
+# Repair transition, capacitance and hold on A0's extracted routes
+# scan_en is left free so that shift paths get hold repair too. The nets that the repair makes have no
+# extracted parasitics and are timed without wires (EST-0027); they are short, from a new buffer beside its
+# loads. The repair works outside an incremental global route: in one, each change reroutes its nets before the
+# next timing query, and each reroute computes the whole grid's overflow (grt.tcl gives the figures). Every
+# net is routed again below instead.
+# The slew margin of 5% (104.5 ps) lies just below A0's own repair target at the tree stage (30% of 150 ps,
+# 105 ps), so that the allowance goes to the pins that routing moved beyond it.
 remove_fillers
-incremental_route start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2
 set_case_analysis 0 [get_ports scan_en]
 
@@ -157,36 +152,26 @@ if {$added + $resized > $change_limit || $removed || $worst_move > [ord::microns
     error "the repair breaks B0's allowance"
 }
 
-# Clear the wires of the nets that the repair touched
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set dirty $name $net
-    }
-}
-set cleared 0
-dict for {name net} $dirty {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-puts "eco: [dict size $dirty] nets touched, wires of $cleared cleared"
-incremental_route end_incremental -congestion_report_file $reports/6_4_eco_congestion.rpt
-
-# Clear every other signal net's wires too
+# Clear every signal net's wires, and route them all globally again
 # The detailed router routes every net that has guides. On the slice, with only the touched nets cleared, it
 # routed the others again around their own old wires and stood at 577,482 violations at 80% of its first
-# iteration.
-# Every net is therefore routed again on the incremental route's guides.
+# iteration. Every net is therefore routed again, on a new global route of the repaired netlist.
+set cleared 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-puts "eco: wires of $cleared nets cleared in all"
+puts "eco: [dict size $dirty] nets touched, wires of $cleared nets cleared in all"
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 $::env(UPPER_ADJUSTMENT)
+pin_access
+set grt_options [list -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/6_4_eco_congestion.rpt]
+if {$::env(GRT_ALLOW_CONGESTION)} {
+    lappend grt_options -allow_congestion
+}
+global_route {*}$grt_options
 step_time repair
 
 # Route the cleared nets

@@ -77,33 +77,28 @@ if {$::env(CLOCK_SLEW_LIMIT) > 0} {
     step_time repair_clocks
 }
 
-# Repair on the routed parasitics
-# scan_en is left free during hold repair, as after the tree, so that shift paths keep their margin. Setup
-# repair leaves out buffering, and is capped (GRT_SETUP_ITERATIONS; after the tree, 600 iterations took
-# 1,623 s on run P17b). Hold is repaired at the data pins first, as
-# after the tree (repair_hold_at_pins gives the reason). The slew margin is a share of the A0 limit of 150 ps:
-# at 30% it repairs to 105 ps, within B0's 110 ps, so that the B0 ECO is left few transition repairs, and the
-# 10 ps hold margin covers B0's 5 ps more of hold uncertainty (the top B0 ECO on run P14 found 55,702
-# transition violations against 110 ps and ran out of its hold buffer cap).
-# GRT_REPAIR_ROUNDS=0 leaves the repair to a later ECO: on placement P3 the first round's repair_design sat
-# at its first progress line for 55 minutes.
+# Repair hold on the routed parasitics, in batches
+# The resizer's repairs are left out here. Each change that it makes reroutes its nets before the next timing
+# query, and each reroute computes the whole grid's overflow (a profile of repair_design on P17b's global
+# route: FastRouteCore::run and getOverflow2Dmaze took nearly all the time). repair_design then got through
+# about 1,000 of 90,456 drivers a minute, with or without congestion iterations in the incremental route, and
+# on placement P3 and run P17b it was stopped after 55 and 38 minutes. Transitions are repaired instead at the
+# tree stage, towards B0's limit (TREE_SLEW_MARGIN).
+# Hold is repaired by repair_hold_at_pins, which finds every failing data or scan input first and then inserts
+# its delay cells together, so that the route is updated once a pass. scan_en is left free, as after the
+# tree, so that shift paths are repaired too. The 10 ps margin covers B0's 5 ps more of hold uncertainty.
+# What the pins cannot take without breaking setup is left to the B0 ECO. GRT_REPAIR_ROUNDS=0 leaves it out.
 for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-    incremental_route start_incremental $::env(GRT_ITERATIONS)
-    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
-    step_time "repair_design, round $round"
-    if {$::env(SETUP_REPAIR_TNS) > 0} {
-        repair_timing -setup -setup_margin 10 -repair_tns $::env(SETUP_REPAIR_TNS) -skip_buffering \
-            -max_iterations $::env(GRT_SETUP_ITERATIONS)
-        step_time "repair_timing, round $round"
-    }
+    incremental_route start_incremental $::env(GRT_INCREMENTAL_ITERATIONS)
     unset_case_analysis [get_ports scan_en]
     repair_hold_at_pins [register_data_pins] 10 10 3
-    repair_hold_functional_first -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
     set_case_analysis 0 [get_ports scan_en]
     step_time "repair_hold, round $round"
     detailed_placement -max_displacement {1000 200}
     check_legal
     incremental_route end_incremental $::env(GRT_ITERATIONS) -congestion_report_file $reports/6_1_congestion_repair.rpt
+    step_time "incremental route, round $round"
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
     report_scene_slack "global route, repair round $round"
 }
