@@ -81,8 +81,10 @@ export UPPER_ADJUSTMENT
 # reaches GDS and sign-off, whose DRC, LVS and routing checks then count what is left (signoff/pending).
 CLOCK_LAYERS         ?= M5-M7
 GRT_ITERATIONS       ?= 12
-# Rounds of hold repair at the pins on the global route (grt.tcl gives why the resizer's repairs are left out)
-GRT_REPAIR_ROUNDS    ?= 1
+# Rounds of hold repair at the pins on the global route (grt.tcl gives why the resizer's repairs are left out).
+# Off: on placement P18 the round's first batch of 8,313 delay cells, inserted in the incremental route, ended
+# the session with a floating-point exception (exit status 136).
+GRT_REPAIR_ROUNDS    ?= 0
 GRT_ALLOW_CONGESTION ?= 1
 ROUTE_ALLOW_MARKERS  ?= 1
 # Detailed routing ends after pass ROUTE_ITERATIONS (passes count from 0). Run P14 ended its two passes
