@@ -71,10 +71,19 @@ if {$::env(CLOCK_SLEW_LIMIT) > 0} {
         estimate_parasitics -global_routing
     }
     repair_clock_slew {clk reg_clk} $::env(CLOCK_SLEW_LIMIT) 8 $reestimate 0
+    step_time repair_clocks
+    # Legalize around the sized drivers, which grew over their neighbours: on run P17b the fill stage's check
+    # found 142 overlaps and 2 cells off their rows. The drivers are FIRM and keep their places and routes;
+    # the neighbours that move get new routes in an incremental route.
+    incremental_route start_incremental $::env(GRT_INCREMENTAL_ITERATIONS)
+    detailed_placement -max_displacement {1000 200}
+    check_legal
+    incremental_route end_incremental $::env(GRT_INCREMENTAL_ITERATIONS)
+    eval $reestimate
     report_slice_clocks slow
     report_slice_clocks fast
     report_scene_slack "global route, clocks repaired"
-    step_time repair_clocks
+    step_time legalize
 }
 
 # Repair hold on the routed parasitics, in batches
@@ -127,5 +136,6 @@ set electrical [open $reports/6_1_grt_electrical.rpt]
 puts "timing: [regexp -all {VIOLATED} [read $electrical]] electrical violations"
 close $electrical
 
+check_legal
 write_db $build/6_1_grt.odb
 step_time write
