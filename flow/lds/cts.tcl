@@ -148,8 +148,8 @@ step_time repair_hold
 # enable's tree reached the scan flops with 222 ps of slew.
 # The margin (TREE_SLEW_MARGIN, percent of the A0 limit of 150 ps) repairs towards B0's 110 ps: B0 may add or
 # resize only 3% of the cells. On run P17b, repaired without margin, 43,213 pins were over 110 ps at the slow
-# corner on placement wires and 52,074 on its global routes, and 94% of the latter were over 106 ps on
-# placement wires already.
+# corner on placement wires and 52,074 on its global routes, and the latter's slews on placement wires were
+# 106.7 ps at their tenth percentile and 121.1 ps at their median.
 repair_design -slew_margin $::env(TREE_SLEW_MARGIN) -cap_margin $::env(TREE_SLEW_MARGIN)
 report_func_slack "clock tree, repair_design"
 step_time repair_design
