@@ -32,13 +32,20 @@ proc report_func_slack {label} {
 if {!$resume} {
 
 # Build the trees of clk and reg_clk
+# CTS_BUF_DISTANCE (um), where set, has the tree builder put a buffer at least that often along its wires,
+# so that no clock net spans far: on P18's global route the trunk and leaf nets took guides three to four
+# times their half-perimeters, and half B's leaf net gave its slice buffers 277 ps of slew.
+set tree_distance {}
+if {[info exists ::env(CTS_BUF_DISTANCE)] && $::env(CTS_BUF_DISTANCE) ne ""} {
+    set tree_distance [list -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+}
 # The slices' clock pins stay on the tree: their views give the insertion delay inside each slice
 # (min_clock_tree_path and max_clock_tree_path), which the tree builder balances against the top's flops.
 # The front ends' registers sit behind 168 clock gates. Balanced levels and clusters of at most 20 sinks
 # within 40 um narrowed their arrivals at the slow corner from 550-800 ps to 575-675 ps.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
-    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load {*}$tree_distance
 step_time clock_tree_synthesis
 
 # Buffer each clock port at its pin
