@@ -91,8 +91,10 @@ ROUTE_ALLOW_MARKERS  ?= 1
 # (ROUTE_ITERATIONS=1) with 16,859 markers, each pass about 16 minutes on 8 threads; later passes work only
 # where markers are left.
 ROUTE_ITERATIONS     ?= 4
-# Clock slew limit in ps at the slow corner for the clock repair on the global route (0 leaves it out)
-CLOCK_SLEW_LIMIT     ?= 60
+# Clock slew limit in ps at the slow corner for the clock repair on the global route (0 leaves it out).
+# Off: on P17b's global route the sizing took setup from -135.3 to -139.4 ps and hold from -74.7 / -69.8 to
+# -77.7 / -80.1 ps, and its legalization left four sized drivers over tap cells or each other (run P17c).
+CLOCK_SLEW_LIMIT     ?= 0
 # Congestion iterations of the incremental route in which the global route's repair round works; its end
 # takes GRT_ITERATIONS
 GRT_INCREMENTAL_ITERATIONS ?= 0

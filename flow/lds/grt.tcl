@@ -76,7 +76,17 @@ if {$::env(CLOCK_SLEW_LIMIT) > 0} {
     # found 142 overlaps and 2 cells off their rows. The drivers are FIRM and keep their places and routes;
     # the neighbours that move get new routes in an incremental route.
     incremental_route start_incremental $::env(GRT_INCREMENTAL_ITERATIONS)
+    # On run P17c four sized drivers still overlapped tap cells or each other: where the check fails, the
+    # sized drivers are freed and legalized again (not yet run).
     detailed_placement -max_displacement {1000 200}
+    if {[catch {check_placement}]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        detailed_placement -max_displacement {1000 200}
+    }
     check_legal
     incremental_route end_incremental $::env(GRT_INCREMENTAL_ITERATIONS)
     eval $reestimate
