@@ -84,7 +84,7 @@ proc balance_clock_leaves {clock buffer_cell percentile tolerance passes} {
             if {![llength $driver]} continue
             lassign [sta::pin_location [lindex $driver 0]] x y
             insert_buffer -buffer_cell $buffer_cell -net [get_nets $net] \
-                -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name clock_balance -net_name clock_balance
+                -location [list [expr {1e6 * $x}] [expr {1e6 * $y}]] -buffer_name clock_balance -net_name clock_balance_net
             incr added
         }
     }

@@ -10,6 +10,25 @@ read_sdc_strict $func_sdc
 set_kit_parasitics
 step_time read
 
+# Give each net a name that no instance has
+# A Verilog netlist cannot hold a wire and a cell of one name. The tree's leaf balancing named its buffers and
+# their nets alike (clock_balance, each with a number), and on run P17c 'clock_balance35279' was both, which
+# stopped sign-off's netlist reader. balance.tcl now names the nets apart; trees built before keep their names
+# until this step.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+    }
+    $net rename $new
+    incr renamed
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Write the database, the DEF and the netlist
 # The DEF and the database are written ahead of extraction, which drops the router's patches
 global_connect

@@ -77,7 +77,7 @@ if {$::env(CLOCK_SLEW_LIMIT) > 0} {
     # the neighbours that move get new routes in an incremental route.
     incremental_route start_incremental $::env(GRT_INCREMENTAL_ITERATIONS)
     # On run P17c four sized drivers still overlapped tap cells or each other: where the check fails, the
-    # sized drivers are freed and legalized again (not yet run).
+    # sized drivers are freed and legalized again (on trial P19 that left the placement legal).
     detailed_placement -max_displacement {1000 200}
     if {[catch {check_placement}]} {
         foreach inst [[ord::get_db_block] getInsts] {
