@@ -19,38 +19,24 @@ moved over 0.81 um), passed as `lds_slice_b0_s13` with setup +3.5 ps and
 hold +5.2 ps at B0's 10 ps uncertainty. Both runs' figures stand in
 `runs/signoff.csv`.
 
-The RTL is frozen at 71e7585. The top is not closed. Run P14, the top at
-that RTL from an empty build folder, placed at -50.0 ps; after the tree,
-setup repair reached -46.4 ps, hold repair took it to -116.1 ps on the core
-ports' paths into the front ends' input registers, which the tree clocks
-about 100 ps after the registers' mean at the fast corner, and the global
-route ended with 318 of overflow in the corridor, -149.0 ps and hold
--94.0 ps. P14 was then routed (detailed route capped at two passes, 16,859
-markers left, 12,665 of them in the front ends' strips), filled and
-streamed to GDS: -174.6 ps and hold -114.2 ps on its extracted routes in
-the flow's final stage. Its sign-off run `lds_p14` (`--record`) gave
-SIGNOFF FAIL with 20 checks passed: setup -222.2 ps and hold -114.2 ps at
-FF, drop 2.336% on VSS, 7,744 pins over the transition limit, 1,219 shorts
-in LVS and 1,234 deck errors are open in `signoff/pending`, and the
-structure check, which found the lanes' byte-select address bits unread,
-now passes with their entry under [[allow]]. Run P15 balances the tree's leaves before
-repair (9d28b33): from P14's placement its tree stage ends at -61.1 ps with
-hold met, against P14's -116.1 ps. P14's route left most of its markers in the front ends'
-strips, which placement filled to 66%; sized at 50% (placement P16, now the
-flow's default, die 545.184 x 199.800 um) they fill to 56%, and the same
-netlist places at -24.1 ps. Placement P17 moves far-flung clock gates to
-their registers (1df9c38) and places at -16.2 ps; with the tree balanced
-at its leaves (P17b, now the default) its tree stage ends at -105.8 ps with
-hold met, and its global route at 145 of overflow (P14: 318). On the route
-the clock arrives later and unevenly (half A's slices up to 99 ps after
-the registers' mean); sizing the clock drivers there (ef485e5) narrows the
-registers' spread but leaves half A's slices 78 to 79 ps late, setup
--139.4 ps and hold -80.1 ps before the route's repair. P17b has not been
-routed in detail; P14 remains the top's routed layout of record, with its
-sign-off run `lds_p14`. The
-routing at the corridor's mouths and in the strips, the top's setup and
-hold on its routes, its clock on the routes, its drop and its B0 stepping
-keep the top open. The figures below name the runs that made them.
+The RTL is frozen at 71e7585. The top is not closed. Its routed layout of
+record is run P17c: placement P17 (far clock gates moved to their
+registers), P17b's tree (balanced at its leaves), a global route with 145
+of overflow (P14: 318), five detailed passes that left 892 markers (P14:
+16,859 after two), fill, final views and GDS. On its extracted routes the
+flow reads setup -166.4 ps, hold -121.7 ps at the slow corner and -94.7 ps
+at the fast, and 6,762 pins over the transition limit. Its sign-off run
+`lds_p17c` (`--record`) gave SIGNOFF FAIL: setup -166.4 ps and hold
+-121.7 ps at SS (-94.7 ps at FF), drop 2.688% on VSS, 6,762 pins over the
+transition limit, port-register skew 102.4 ps, 135 shorts in LVS and 139
+deck errors (P14: 1,219 and 1,234) are open in `signoff/pending`. The routed clock keeps the top
+open: on the global routes of P17b, P18 and P19 the clock arrives 70 to
+140 ps later than the tree stage estimated, and one half's slices up to
+100 ps after the other's, because the clock nets take routes three to four
+times their half-perimeters (`runs/lds/README.md`, P18 and P19). The top's
+B0 stepping cannot yet run within its allowance (below). P14 and its
+sign-off run `lds_p14` are the previous layout of record. The figures below
+name the runs that made them.
 
 ## Documents
 
@@ -103,7 +89,7 @@ steps side by side on fixed cores and prints a summary line:
 | `make slice-b0`, `make b0-allowance` | The slice's B0 stepping: `make -C flow/lds_slice eco final gds views STEPPING=B0` on A0's routed slice into `build/lds_slice_b0`, then the allowance check (3% of cells changed, no A0 cell moved over 2 um) and its planted fault |
 | `make top-b0` | The top's B0 stepping: `make -C flow/lds eco final gds STEPPING=B0` on A0's routed top and the slices' B0 views, into `build/lds_b0`, then the allowance check; `signoff run signoff/lds_b0.toml` signs it off with B0's limits |
 | `make place` | Top through placement on the placed slice's views |
-| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree, global route with its clock-driver sizing (and a repair round with `GRT_REPAIR_ROUNDS=1`), detailed routing, fill, final views and GDS; the defaults (`GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1 ROUTE_ITERATIONS=1 GRT_ITERATIONS=12 CLOCK_LAYERS=M5-M7`) let the run go on with its overflow and markers for sign-off to count; `CLOCK_SLEW_LIMIT`, `GRT_SLEW_MARGIN`, `GRT_SETUP_ITERATIONS` and `CLOCK_BALANCE_PERCENTILE` set the clock and repair steps |
+| `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice` | Top through scan stitching, clock tree (its last repair at a 30% transition margin, `TREE_SLEW_MARGIN`), global route, detailed routing, fill, final views and GDS; the defaults (`GRT_ALLOW_CONGESTION=1 ROUTE_ALLOW_MARKERS=1 ROUTE_ITERATIONS=4 GRT_ITERATIONS=12 CLOCK_LAYERS=M5-M7`) let the run go on with its overflow and markers for sign-off to count; `CLOCK_SLEW_LIMIT` (clock-driver sizing on the global route, off), `GRT_REPAIR_ROUNDS` (hold repair at the pins on the global route, off), `CTS_BUF_DISTANCE` and `CLOCK_BALANCE_PERCENTILE` set the clock and repair steps |
 | `make check-floorplan` | Floorplan, scan and layer targets on the placed databases |
 | `make scan-shift`, `make scan-shift-fault` | Shift simulation through every chain of the stitched slice, and its four planted faults |
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
@@ -239,7 +225,12 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- The top misses timing. P14 (71e7585) placed at -50.0 ps, 5 ps short of
+- The top misses timing. Run P17c reads setup -166.4 ps and hold -121.7 ps (SS) in sign-off, with half A's
+  slices clocked 97 to 126 ps after the top registers' mean at the slow
+  corner on its routes. The tree stage now repairs transitions at a 30%
+  margin (P18), and a tree buffered every 60 um (P19) did not keep the
+  routed clock in line either (global routes at -186.1 to -253.4 ps).
+  P14 (71e7585) placed at -50.0 ps, 5 ps short of
   the -45 ps target that P13 met at the same RTL and scripts on the machine
   before (-17.3 ps): placement does not repeat across machines. With the
   strips sized at 50% (placement P16, now the flow's default) the same
@@ -274,9 +265,10 @@ Open (each miss stands in `signoff/pending`):
   passes, left 16,859 markers: 12,665 of them in the front ends' strips (west
   6,601, east 6,064), where the cells fill 66% of the rows, and 8,493 on M2.
   The flow now sizes them at 50% (placement P16: 55.5% and 55.8% after
-  placement); P17b's global route of that floorplan ends with 145 of
-  overflow (M6 87, M7 35), and no detailed route of it has been made. The
-  outline is 2.73 times as wide as tall.
+  placement); P17c's global route of that floorplan ends with 145 of
+  overflow (M6 87, M7 35), and its five detailed passes left 892 markers
+  (297 shorts, 295 end-of-line keep-outs; 156 in the west strip, 184 in the
+  east). The outline is 2.73 times as wide as tall.
 - The top's static drop reads 1.988% on VDD and 2.336% on VSS on P14
   (`lds_p14`; P7: 2.005% and 2.069%) against 2%, down from 5.84% and 4.87% on P6: the slices are fed
   at their column centres and M9 runs every 16.2 um. The worst cells now sit
@@ -287,15 +279,18 @@ Open (each miss stands in `signoff/pending`):
   uncertainty and transition limit, since included limits cannot override one
   another, so its sign-off run includes no locked limits file.
 - The top's B0 stepping (`make top-b0`, signed off by
-  `signoff/lds_b0.toml`) ran once, on P14, and stopped on its allowance: for
-  B0's 110 ps transition limit `repair_design` added 11,532 buffers, and hold
-  repair then reached its 2% cap (RSZ-0060) with -100 ps left, against an
-  allowance of 2,615 cells. A0 must end with hold met and a transition margin
-  on its routes first. The global route's repair round is written for that
-  (slew to 105 ps, hold with a 10 ps margin) but off by default
-  (`GRT_REPAIR_ROUNDS=0`): on P17b its `repair_design` did not pass its
-  first progress line (90,456 nets) in 38 minutes and was stopped.
-  `signoff/lds_b0.toml` has not been run.
+  `signoff/lds_b0.toml`) cannot yet run to its end. The ECO now repairs on
+  A0's extracted routes outside any incremental route and routes every net
+  again (2deb9cb); on P14's routed top it found 6,900 slew violations
+  against B0's 110 ps, added 10,652 buffers and resized 2,569 cells, and hold
+  repair stopped at its 2% cap (RSZ-0060) with 4,556 endpoints failing,
+  against an allowance of 2,615 cells. A0 must end with hold met and
+  transitions within 110 ps on its routes first: the tree stage now repairs
+  transitions at a 30% margin (placement P18), but hold repair on the global
+  route cannot use the resizer (one pass would take about 90 minutes, each
+  change rerouting over the whole grid), and the batched repair at the pins
+  ended OpenROAD with a floating-point exception on P18. `signoff/lds_b0.toml`
+  has not been run.
 - Two mutant survivors of the top's draw at 71e7585 (28 and 99) change
   nothing the specification defines, but the tool's proof does not settle
   them.
@@ -355,12 +350,20 @@ through the tree stage with the flow of 1df9c38 from P16's floorplan and
 grid, eight threads on cores 0 to 7; P17b is P17's stitched database taken
 through the tree stage with `CLOCK_BALANCE_PERCENTILE=0.97`, seven threads
 on cores 8 to 14, and through the global route with the flow of ef485e5,
-eight threads on cores 0 to 7. Earlier
+eight threads on cores 0 to 7. P17c is P17b's tree taken through the global
+and detailed routes with the flow of b99949b and through fill, final and GDS
+with that of 3cf3583, eight threads on cores 0 to 7, on the slice of
+`lds_slice_s13`; its sign-off run is `lds_p17c`, on cores 0 to 13 with
+`-j 12`. P18 is P17b's saved setup repair taken through the tree's hold
+steps with `TREE_SLEW_MARGIN=30` (four threads, cores 8 to 11) and through
+the global route twice (seven threads, cores 8 to 14); P19 is P17's
+stitched database through the tree stage with `CTS_BUF_DISTANCE=60` and the
+global route, seven threads on cores 8 to 14. Earlier
 figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
 and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at
 e9fe132, and the same run at 849991c, 3483386, 139bcdc, 7b20f24 and 71e7585
 gave the same figures; the top's mutant and coverage figures come from
 `--only coverage,mutants` at 71e7585 (`mutants_lds_s12`), and `.ci/run` on a
-clean clone with an empty HOME passed all 18 steps at ef485e5 and again at
-4719963.
+clean clone with an empty HOME passed all 18 steps at ef485e5, at 4719963
+and at b99949b.

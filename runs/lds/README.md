@@ -1233,6 +1233,170 @@ parasitics state); trials on the slice's global route showed that any
 swapped driver (by `replace_cell` or `swapMaster`) leaves that state, and
 that a placement estimate before the routed one clears it.
 
+### P17b's detailed route, stopped at fill
+
+`make -C flow/lds route SLICE_VIEWS=$PWD/build/lds_slice` on P17b's tree
+(5_cts.odb of 3ed3173's record; global route at 49d116c's flow with clock
+sizing, no repair round), `ROUTE_ITERATIONS=4` (five passes), eight threads
+on cores 0 to 7. The global route repeated last session's figures exactly
+(-135.3 ps and hold -74.7 / -69.8 ps before, -139.4 ps and -77.7 / -80.1 ps
+after the clock sizing; 2,958 electrical violations). The detailed route
+took 3,063 s at 14.0 GB; its passes left 47,282, 14,003, 12,595, 1,723 and
+896 markers (P14's two passes: 53,320 and 16,859). Of the 896: 312 shorts,
+259 end-of-line keep-outs, 136 metal spacing, 96 cut spacing, 73 end-of-line
+spacing, 20 cut shorts; by layer M7 257, M2 145, M6 107, M3 94, V6 87, M5 83;
+306 in the east strip (x over 500 um), 60 in the west strip (x under 45 um),
+the rest between; 69 name a slice.
+
+The fill stage's placement check then failed: 142 overlaps and 2 cells off
+their rows. The 231 clock drivers that the global route had sized up
+(`swapMaster`, held FIRM) had grown over their neighbours, and nothing had
+legalized them. The global route now legalizes after the sizing, in an
+incremental route, and checks legality before it writes (c2f4ea5). On
+P17c (below) that legalization still left four sized drivers over tap cells
+or each other, and since the sizing had worsened both setup and hold on
+P17b, it is off by default (`CLOCK_SLEW_LIMIT=0`, b99949b).
+
+### Transitions against B0's limit, and the tree's margin (P18)
+
+On P17b's global route (`estimate_parasitics -global_routing` on its routed
+database, B0's constraints), 52,074 pins were over 110 ps at the slow
+corner, and 43,213 on placement wires. The global route's violators read,
+on placement wires, 106.7 ps at their tenth percentile and 121.1 ps at their
+median: the tree stage's last `repair_design`, with no margin, had repaired
+to A0's 150 ps only. B0 may change 3% of the cells, so the tree stage now
+repairs with a margin (`TREE_SLEW_MARGIN=30`, 105 ps; 2deb9cb).
+
+Placement P18 is P17b's tree taken up from its saved setup repair
+(`TREE_RESUME=1`, four threads on cores 8 to 11, 512 s) with that margin:
+setup -109.3 ps (P17b -105.8 ps), hold +9.3 / -2.8 ps (P17b +9.1 / +5.4 ps),
+112 pins over 150 ps, design area 87,655 um2 (P17b 86,999 um2).
+
+P18's global route (seven threads, cores 8 to 14; global route 1,254 s):
+setup -253.4 ps and hold -76.1 / -66.9 ps before repair, TNS -66,518 ps
+(P17b -49,419 ps after its sizing). This time half B's slices came late
+(slow corner: 863.9 to 870.8 ps against half A's 790.0 to 791.9 ps and the
+top registers' mean of 709.7 ps), and the worst path is half B's
+`u_slice_b0/scan_out` to `scan_out[24]` (-253.4 ps), then `b_req_valid`
+into `u_fe_b/in_row` (-171.1 ps). After the clock sizing: -239.0 ps, hold
+-91.6 / -87.9 ps.
+
+The clock nets' routes explain the spread. On P18's global route (guide
+length summed as the longer side of each guide box, which counts a net's
+boxes on every layer it uses, so an upper bound):
+
+| Net | Guide | Half-perimeter | Slew at its loads |
+|---|---|---|---|
+| half A's leaf to its four slice buffers (`clknet_leaf_4_clk`) | 222.3 um | 119.4 um | 93.5 to 95.8 ps |
+| half B's leaf to its four slice buffers (`clknet_leaf_27_clk`) | 422.4 um | 119.1 um | 262.9 to 276.7 ps |
+| `clknet_2_0_0_clk`, `clknet_2_3_0_clk` | 233.7, 243.4 um | 60.9, 54.9 um | 132.8, 142.8 ps |
+| `clknet_1_0_1_clk`, `clknet_1_1_1_clk` | 169.9, 179.0 um | 45.3, 45.4 um | 91.4, 89.6 ps |
+
+The same tree routed with its clocks on M2 to M7 (`CLOCK_LAYERS=M2-M7`,
+1,790 s) came out worse: registers' mean 745.8 ps, slices 885.8 to
+946.1 ps, setup -300.7 ps, hold -73.3 / -121.8 ps, 1,226 electrical
+violations.
+
+Trial P19 builds P17b's placement's tree with a buffer at least every 60 um
+of wire (`CTS_BUF_DISTANCE=60`, f84af7d; seven threads on cores 8 to 14,
+2,131 s). Its tree stage ended at -110.5 ps, hold +7.2 / -10.9 ps, with the
+registers' mean clock arrival at 607.7 ps and the slices at 618.3 to
+619.7 ps; 1,596 clock cells (P18: 1,606), 111 pins over 150 ps. On its
+global route (1,178 s) the registers' mean came to 743.6 ps (+135.9 ps),
+half A's slices to 817.6 to 821.9 ps and half B's to 863.2 to 875.5 ps;
+setup -210.0 ps, hold -88.8 / -90.5 ps before repair. P19's global route
+still sized the clock drivers (`CLOCK_SLEW_LIMIT=60`, the setting when it
+started), and its legalization needed the second pass with the sized
+drivers freed, after which the placement was legal: setup -186.1 ps, hold
+-75.5 / -93.6 ps, 1,247 pins over 150 ps (2,201.9 s in all). The buffer distance does not keep
+the routed clock in line. The route adds about 70 to 140 ps to the tree
+stage's estimate, unevenly between the halves, whichever tree it routes;
+the next step is to see why the router takes such detours with the clock
+nets (their order against the signal nets, and the overflow on M6 and M7
+over the slices, where the clock nets have only those two layers).
+
+### Repair on the global route
+
+A profile (`perf`) of `repair_design` inside the incremental route of
+P17b's global route, with no congestion iterations, found nearly all the
+time in FastRoute (`FastRouteCore::run`, `getOverflow2Dmaze`, the congestion
+history): each change reroutes its nets before the next timing query, and
+each reroute goes over the whole grid. It got through about 1,000 of the
+90,456 drivers a minute (90 minutes for one pass; stopped). The global
+route's repair round is now hold repair at the pins only, its delay cells
+inserted a pass at a time (2deb9cb). On P18 its first pass chose 8,313 pins
+(344 left to the resizer), and inserting them in the incremental route ended
+OpenROAD with a floating-point exception (exit status 136); the round is off
+by default (24f54fc).
+
+The B0 ECO (`eco.tcl`) therefore repairs on A0's extracted routes outside any
+incremental route and then routes every net globally and in detail again.
+On P14's filled database (`make -C flow/lds eco STEPPING=B0
+A0_BUILD=build/lds_p14 BUILD=build/lds_b0_p14`, seven threads, 802 s to the
+stop): `repair_design` at a 5% margin found 6,900 slew violations, resized
+2,569 cells and added 10,652 buffers on 6,879 nets; hold repair found 4,556
+endpoints and stopped at its 2% cap after 2,133 buffers (RSZ-0060), against
+an allowance of 2,615 cells. As on P14's first trial, this A0 cannot be
+mended within B0's allowance.
+
+### Run P17c: P17b's tree routed, filled and streamed
+
+P17c is P17b's tree (RTL 71e7585, placement P17, tree of 3ed3173's record)
+through the flow at b99949b (final stage at 3cf3583): global route without the clock sizing or the
+repair round, five detailed passes, fill, final and GDS, eight threads on
+cores 0 to 7 (final and GDS on 0 to 14):
+
+    make -C flow/lds route SLICE_VIEWS=$PWD/build/lds_slice -o <build>/lds/4_1_scan.odb -o <build>/lds/5_cts.odb
+    make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice CPUS=0-14 THREADS=8 -o ... (the stages above)
+
+The tree stage was built at 3ed3173's flow, before the tree's transition
+margin (`TREE_SLEW_MARGIN`): a rebuild at this commit gives P18's tree
+instead.
+
+| Stage | Figure |
+|---|---|
+| Global route | 1,375 s; overflow 145 (M6 87, M7 35, M4 13, M5 7, M2 3); setup -135.3 ps, hold -74.7 / -69.8 ps; 2,964 electrical violations; placement legal |
+| Detailed route | 3,096 s, 13.8 GB; passes left 47,572, 14,263, 12,266, 1,586 and 892 markers (P14: 16,859 after two) |
+| Markers | 297 shorts, 295 end-of-line keep-outs, 105 metal spacing, 100 cut spacing, 82 end-of-line spacing, 13 cut shorts; M7 229, M2 144, M6 112, M5 106, M3 97, M4 91; 156 in the west strip, 184 in the east strip, 552 between |
+| Fill | 110 s |
+| Final, extracted | setup -166.4 ps (P14 -174.6 ps), hold -121.7 / -94.7 ps (P14 -120.6 / -114.2 ps), 6,762 electrical violations (P14 7,748), after 1,970 nets were renamed apart from instances (3cf3583) |
+| Clock, slow corner | registers 84.8 to 821.0 ps, mean 714.6 ps; half A's slices 811.2 to 840.9 ps, half B's 716.1 to 745.2 ps |
+
+![P17c routed](lds_p17c_routed.png)
+
+![P17c global route congestion](lds_p17c_grt_congestion.png)
+
+The first sign-off attempt stopped in its netlist reader: the tree's leaf
+balancing had named its buffers and their nets alike, and
+`clock_balance35279` was both a wire and a cell in `final.v`. The final
+stage now renames such nets (1,970 on P17c) and `balance.tcl` names them
+apart (3cf3583). The final stage's shift timing warns 56 times that a net of
+the SPEF (such as `clone_1_u_xbar_ab/ret_gate/gate`) is not in the design
+(STA-1650), before and after the renaming; P14's did not. Not traced.
+
+### P17c's sign-off
+
+`signoff run signoff/lds.toml -j 12 --record --out build/signoff/lds_p17c`
+(cores 0 to 13) gave SIGNOFF FAIL; its figures are the top's rows of
+`runs/signoff.csv`. Passed: lock, size, structure, coverage, bench (16 of
+16), crossings, design, equivalence, placement, RTL comparison, gate
+simulation (24 of 24), grid, mutants, macros, parasitics, corners, power,
+constrained, exceptions and SDC. Open in `signoff/pending`:
+
+| Check | P17c | P14 |
+|---|---|---|
+| slack | setup -166.4 ps at SS (`u_fe_a/u_merge/far_refused_q[5]` into `u_fe_a/old_onehot[32]`, 1,507 of 30,321 endpoints); output setup -97.0 ps (`u_slice_a1/scan_out[0]` to `scan_out[2]`); hold -121.7 ps at SS, -104.3 ps at TT, -94.7 ps at FF (4,917 endpoints) | -222.2 ps; -30.3 ps; -120.6 / -105.1 / -114.2 ps |
+| electrical | 6,762 pins over 150 ps at SS (1,364 TT, 866 FF), worst 714.7 ps (`u_fe_a` beat buffer data gates) | 7,744, worst 494 ps |
+| clocks | port-register skew 102.4 ps at SS against 45.5 ps (300 of 1,576); clock slew 123.0 ps at TT on 611 of 12,874 pins | 128.2 ps; 89.7 ps on 92 pins |
+| ir | VDD 2.645%, VSS 2.688% (west strip) against 2% | 1.988%, 2.336% |
+| drc | 139 errors in 11 of 14 deck rules (50 V6.S.1-2-3) | 1,234 in 16 of 19 |
+| lvs | 135 shorts | 1,219 |
+| routing | ROUTING_RESULT | 16,378 in 36 of 40 items |
+
+The clock slew check is worse than P14's because the global route's clock
+sizing is now off (b99949b), and the drop's worst cell moved into the west
+strip with the new route.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
