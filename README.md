@@ -26,10 +26,11 @@ of overflow (P14: 318), five detailed passes that left 892 markers (P14:
 16,859 after two), fill, final views and GDS. On its extracted routes the
 flow reads setup -166.4 ps, hold -121.7 ps at the slow corner and -94.7 ps
 at the fast, and 6,762 pins over the transition limit. Its sign-off run
-`lds_p17c` (`--record`) gave SIGNOFF FAIL: setup -166.4 ps and hold
+`lds_p17c` (`--record`) gave SIGNOFF OPEN with 22 checks passed: setup -166.4 ps and hold
 -121.7 ps at SS (-94.7 ps at FF), drop 2.688% on VSS, 6,762 pins over the
-transition limit, port-register skew 102.4 ps, 135 shorts in LVS and 139
-deck errors (P14: 1,219 and 1,234) are open in `signoff/pending`. The routed clock keeps the top
+transition limit, port-register skew 102.4 ps, 893 routing violations,
+135 shorts in LVS and 139 deck errors (P14: 16,378, 1,219 and 1,234) are
+open in `signoff/pending`. The routed clock keeps the top
 open: on the global routes of P17b, P18 and P19 the clock arrives 70 to
 140 ps later than the tree stage estimated, and one half's slices up to
 100 ps after the other's, because the clock nets take routes three to four

@@ -1377,11 +1377,11 @@ the SPEF (such as `clone_1_u_xbar_ab/ret_gate/gate`) is not in the design
 ### P17c's sign-off
 
 `signoff run signoff/lds.toml -j 12 --record --out build/signoff/lds_p17c`
-(cores 0 to 13) gave SIGNOFF FAIL; its figures are the top's rows of
+(cores 0 to 13, 2,120 s) gave SIGNOFF OPEN with 22 checks passed; its figures are the top's rows of
 `runs/signoff.csv`. Passed: lock, size, structure, coverage, bench (16 of
 16), crossings, design, equivalence, placement, RTL comparison, gate
 simulation (24 of 24), grid, mutants, macros, parasitics, corners, power,
-constrained, exceptions and SDC. Open in `signoff/pending`:
+constrained, exceptions, SDC, levels and goals. Open in `signoff/pending`:
 
 | Check | P17c | P14 |
 |---|---|---|
@@ -1391,7 +1391,7 @@ constrained, exceptions and SDC. Open in `signoff/pending`:
 | ir | VDD 2.645%, VSS 2.688% (west strip) against 2% | 1.988%, 2.336% |
 | drc | 139 errors in 11 of 14 deck rules (50 V6.S.1-2-3) | 1,234 in 16 of 19 |
 | lvs | 135 shorts | 1,219 |
-| routing | ROUTING_RESULT | 16,378 in 36 of 40 items |
+| routing | 893 violations in 31 of 35 rule items (150 shorts on M7, 90 end-of-line keep-outs on M2) | 16,378 in 36 of 40 items |
 
 The clock slew check is worse than P14's because the global route's clock
 sizing is now off (b99949b), and the drop's worst cell moved into the west
