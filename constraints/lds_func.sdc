@@ -110,6 +110,8 @@ set_output_delay {*}$host -min 0 $reg_scan_output
 set request_sync [get_pins u_mode/u_sync_request/meta*/D]
 set applied_sync [get_pins u_mode/u_sync_applied/meta*/D]
 set reset_sync [get_pins u_mode/u_sync_reg_reset/meta*/D]
+set valid_sync [get_pins u_mode/u_sync_valid/meta*/D]
+set clk_reset_sync [get_pins u_mode/u_sync_clk_reset/meta*/D]
 
 # Bound the requested mode's crossing into clk
 set_max_delay -ignore_clock_latency $period -from [get_clocks reg_clk] -to $request_sync
@@ -127,3 +129,18 @@ set_false_path -hold -from [get_clocks clk] -to $applied_sync
 set_max_delay -ignore_clock_latency [expr {$host_share + $period}] -from [get_ports reg_rst_n] -to $reset_sync
 # The reset comes from the reg_clk domain, so it has no hold relation to clk
 set_false_path -hold -from [get_ports reg_rst_n] -to $reset_sync
+
+# Request loaded into clk
+# After its reset the register domain keeps loading the request from the applied mode until rst_n is seen
+# high there. Its flag for the end of that enters the clk domain to hold the applied mode until then, and is
+# bounded as the requested mode is.
+set_max_delay -ignore_clock_latency $period -from [get_clocks reg_clk] -to $valid_sync
+# The clocks are asynchronous, so the flag has no hold relation to clk
+set_false_path -hold -from [get_clocks reg_clk] -to $valid_sync
+
+# Clock-domain reset into reg_clk
+# rst_n is synchronized into the reg_clk domain, where it ends that loading. Its bound is its share outside
+# plus one clk period inside.
+set_max_delay -ignore_clock_latency [expr {250 + $period}] -from [get_ports rst_n] -to $clk_reset_sync
+# The reset comes from the clk domain, so it has no hold relation to reg_clk
+set_false_path -hold -from [get_ports rst_n] -to $clk_reset_sync

@@ -82,6 +82,8 @@ set crossing_bound 909
 set request_sync [get_pins u_mode/u_sync_request/meta*/D]
 set applied_sync [get_pins u_mode/u_sync_applied/meta*/D]
 set reset_sync [get_pins u_mode/u_sync_reg_reset/meta*/D]
+set valid_sync [get_pins u_mode/u_sync_valid/meta*/D]
+set clk_reset_sync [get_pins u_mode/u_sync_clk_reset/meta*/D]
 
 # Bound the requested mode's crossing into clk
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to $request_sync
@@ -98,3 +100,15 @@ set_false_path -hold -from [get_clocks clk] -to $applied_sync
 set_max_delay -ignore_clock_latency [expr {$share + $crossing_bound}] -from [get_ports reg_rst_n] -to $reset_sync
 # The reset comes from the reg_clk domain, so it has no hold relation to clk
 set_false_path -hold -from [get_ports reg_rst_n] -to $reset_sync
+
+# Request loaded into clk
+# Bounded to one functional clk period, clock latency aside, as in functional mode
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to $valid_sync
+# The clocks are asynchronous, so the flag has no hold relation to clk
+set_false_path -hold -from [get_clocks reg_clk] -to $valid_sync
+
+# Clock-domain reset into reg_clk
+# Bounded to the tester's share outside plus one functional clk period inside, as in functional mode
+set_max_delay -ignore_clock_latency [expr {$share + $crossing_bound}] -from [get_ports rst_n] -to $clk_reset_sync
+# The reset comes from the clk domain, so it has no hold relation to reg_clk
+set_false_path -hold -from [get_ports rst_n] -to $clk_reset_sync

@@ -27,9 +27,18 @@ module lds_mode_ctrl #(
 );
 
     wire requested;
+    wire request_valid;
     wire applied_seen;
+    wire clk_reset_seen_n;
     wire request_sync;
     reg  paired;
+
+    // rst_n into the register domain, where it ends the loading of the request after reg_rst_n
+    lds_sync u_sync_clk_reset (
+        .clk(reg_clk),
+        .d(rst_n),
+        .q(clk_reset_seen_n)
+    );
 
     lds_reg_port #(
         .LANES(LANES)
@@ -43,7 +52,9 @@ module lds_mode_ctrl #(
         .reg_ack(reg_ack),
         .reg_rdata(reg_rdata),
         .applied_seen(applied_seen),
-        .requested(requested)
+        .clk_reset_seen_n(clk_reset_seen_n),
+        .requested(requested),
+        .request_valid(request_valid)
     );
 
     lds_sync u_sync_request (
@@ -65,10 +76,12 @@ module lds_mode_ctrl #(
         request_q <= request_sync;
     end
 
-    // Hold the applied mode while the register domain is in reset. Its
-    // reset reloads the request from the applied mode, and a switch in that
-    // time would send the change around both synchronizers again.
+    // Hold the applied mode while the register domain is in reset, and after
+    // it while that domain loads its request from the applied mode, until
+    // rst_n is seen high there. A switch in that time would send the change
+    // around both synchronizers again.
     wire reg_running;
+    wire request_loaded;
 
     lds_sync u_sync_reg_reset (
         .clk(clk),
@@ -76,15 +89,21 @@ module lds_mode_ctrl #(
         .q(reg_running)
     );
 
-    // Keep holding for three cycles after the reset is seen to end, so that
-    // the request reloaded in the last reset cycle has reached request_q
+    lds_sync u_sync_valid (
+        .clk(clk),
+        .d(request_valid),
+        .q(request_loaded)
+    );
+
+    // Keep holding for three cycles after the loading is seen to end, so
+    // that the request loaded in its last cycle has reached request_q
     reg [2:0] running_delay;
 
     always @(posedge clk) begin
-        running_delay <= {running_delay[1:0], reg_running};
+        running_delay <= {running_delay[1:0], reg_running & request_loaded};
     end
 
-    wire hold_mode = ~(reg_running & (&running_delay));
+    wire hold_mode = ~(reg_running & request_loaded & (&running_delay));
 
     // Switch once both front ends and every slice have drained
     // The idle flags come from across the die, so they are registered here

@@ -16,7 +16,9 @@ module lds_reg_port #(
 
     // modes
     input  wire        applied_seen,
-    output reg         requested
+    input  wire        clk_reset_seen_n,
+    output reg         requested,
+    output reg         request_valid
 );
 
     localparam [3:0] ADDR_MODE = 4'd0;
@@ -39,6 +41,15 @@ module lds_reg_port #(
 
     reg [15:0] read_value;
 
+    // After its reset the port keeps loading the request from the applied
+    // mode until rst_n, seen through its synchronizer, has been high for four
+    // cycles in a row. At power-up rst_n is low until the clk domain has been
+    // reset, so a request loaded from the applied-mode flop's power-up value
+    // is replaced by the split mode that rst_n gives it. A MODE write ends
+    // the loading at once.
+    reg [1:0]  valid_count;
+    wire       mode_start = start & reg_write & (reg_addr == ADDR_MODE);
+
     always @* begin
         case (addr_q)
             ADDR_MODE: read_value = {15'd0, requested};
@@ -57,14 +68,22 @@ module lds_reg_port #(
             addr_q <= 4'd0;
             rdata_q <= 16'd0;
             requested <= applied_seen;
+            request_valid <= 1'b0;
+            valid_count <= 2'd0;
         end else begin
             req_q <= reg_req;
             ack_q <= ack_next;
             if (start) begin
                 write_q <= reg_write;
                 addr_q <= reg_addr;
-                if (reg_write && reg_addr == ADDR_MODE)
-                    requested <= reg_wdata[0];
+            end
+            if (mode_start)
+                requested <= reg_wdata[0];
+            else if (!request_valid)
+                requested <= applied_seen;
+            if (!request_valid) begin
+                valid_count <= clk_reset_seen_n ? valid_count + 2'd1 : 2'd0;
+                request_valid <= mode_start | (clk_reset_seen_n & (&valid_count));
             end
             rdata_q <= (ack_next & ~write_q) ? read_value : 16'd0;
         end

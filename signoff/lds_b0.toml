@@ -79,7 +79,7 @@ output_pct = [0.0, 40.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# Crossings, each through a two-flop synchronizer: the mode both ways and the register reset into clk
+# Crossings, each through a two-flop synchronizer: the mode both ways, the register reset and the request's loading into clk, and rst_n into reg_clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mode.u_reg_port.requested"]
@@ -97,6 +97,18 @@ scheme = "synchroniser"
 from = ["reg_rst_n"]
 to = ["u_mode.u_sync_reg_reset.meta"]
 reason = "register reset, a level that holds the applied mode while the reg_clk domain is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode.u_reg_port.request_valid"]
+to = ["u_mode.u_sync_valid.meta"]
+reason = "request loaded, a level that holds the applied mode while the reg_clk domain loads its request from it after its reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_mode.u_sync_clk_reset.meta"]
+reason = "clk-domain reset, a level that ends the loading of the request in the reg_clk domain once seen high for four reg_clk cycles"
 
 # Outputs and inputs that the register map and the request interface leave unused
 [[allow]]
