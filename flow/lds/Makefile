@@ -34,6 +34,8 @@ THREADS ?= 8
 # of its detailed route lay in them. At 50% (placement P16) they fill to 55.5% and 55.8%, placed setup is
 # -24.1 ps against -50.0 ps, and the die grows from 530.982 to 545.184 um.
 STRIP_UTIL  ?= 0.50
+# Width of each strip in the outline fixed at RTL freeze (545.184 x 199.800 um); 0 derives it from STRIP_UTIL
+STRIP_WIDTH ?= 43.578
 SPINE_WIDTH ?= 40
 CHANNEL_MAX ?= 12
 MACRO_HALO  ?= 1
@@ -71,7 +73,7 @@ CLOCK_BALANCE_PERCENTILE ?= 0.97
 # Distance in um beyond which a top clock gate is moved to its registers after global placement
 GATE_MOVE_DISTANCE ?= 100
 
-export GATE_MOVE_DISTANCE STRIP_UTIL SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
+export GATE_MOVE_DISTANCE STRIP_UTIL STRIP_WIDTH SPINE_WIDTH CHANNEL_MAX MACRO_HALO PLACE_DENSITY PACK_STRIPS SLICE_LEF SLICE_SLOW_LIB SLICE_FAST_LIB
 export UPPER_ADJUSTMENT
 
 # Overflow iterations of the global route; whether a route that ends with overflow, or a detailed route

@@ -74,6 +74,19 @@ foreach unit {u_fe_a u_fe_b} {
 set strip_util $::env(STRIP_UTIL)
 set strip_w [snap [expr {$front_end_area / $strip_util / ($die_h - 2 * $row_h) + $halo}] $site_w ceil]
 
+# Keep the outline fixed at RTL freeze
+# Synthesis differs slightly between machines: one gave 4,251 um2 of front end and 43.686 um strips at 50%,
+# where the frozen netlist gave 43.578 um. STRIP_WIDTH holds the strips, and with them the die, at that width.
+set strip_line "  strip   front end [format %.0f $front_end_area] um2 at [format %.0f [expr {100 * $strip_util}]]% over\
+    [um [expr {$die_h - 2 * $row_h}]] um of rows, plus a [um $halo] um halo = [um $strip_w] um"
+if {$::env(STRIP_WIDTH) > 0} {
+    set derived_w $strip_w
+    set strip_w [snap $::env(STRIP_WIDTH) $site_w]
+    set fixed_util [expr {100 * $front_end_area / (($strip_w - $halo) * ($die_h - 2 * $row_h))}]
+    set strip_line "  strip   fixed at [um $strip_w] um (STRIP_WIDTH), front end [format %.0f $front_end_area] um2 at\
+        [format %.1f $fixed_util]% of its rows (derived: [um $derived_w] um)"
+}
+
 # Find a slice pin on each vertical layer
 # The slices' pins lie on their own tracks, which the top shares, so one pin a layer gives the offset.
 set pin_x [dict create]
@@ -154,8 +167,7 @@ puts "Die derivation"
 puts "  slice outline           [um $slice_w] x [um $slice_h] um"
 puts "  height  2 x [um $slice_h] + corridor [um $corridor_h] (whole rows, at most $channel_max),\
     in whole rows = [um $die_h] um"
-puts "  strip   front end [format %.0f $front_end_area] um2 at [format %.0f [expr {100 * $strip_util}]]% over\
-    [um [expr {$die_h - 2 * $row_h}]] um of rows, plus a [um $halo] um halo = [um $strip_w] um"
+puts $strip_line
 puts "  columns half A at [um $column_x(a,outer)] and [um $column_x(a,inner)], half B at\
     [um $column_x(b,inner)] and [um $column_x(b,outer)] (pins on track)"
 puts "  channels [um [expr {$column_x(a,inner) - $column_x(a,outer) - $slice_w}]] and\
