@@ -66,7 +66,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2 +mode=paired",
       "+test=random +seed=3 +mode=paired +beats=1000",
       "+test=ops",
       "+test=same_word",
@@ -75,7 +74,8 @@
       "+test=shared",
       "+test=mode_change",
       "+test=reset_clk",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=power_up +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

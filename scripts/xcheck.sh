@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Four-state reset check in Icarus: no control output unknown after reset
+# Four-state reset check in Icarus: no control output unknown after reset, in both orders of the resets
 #   scripts/xcheck.sh          check the RTL
-#   scripts/xcheck.sh --fault  check a copy whose return valid register has no reset, which must fail
+#   scripts/xcheck.sh --fault  check a copy whose return valid register has no reset, which must fail in both orders
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,16 +26,29 @@ mkdir -p "$out"
 
 echo "xcheck: compiling $rtl"
 iverilog -g2012 -I"$rtl" -o "$out/sim" tb/lds_xcheck.v "$rtl"/*.v sim/fakeram7_256x32.v sim/ICGx1_ASAP7_75t_L.v || exit 1
-echo "xcheck: running"
-vvp -n "$out/sim" > "$out/xcheck.log" 2>&1
-cat "$out/xcheck.log"
 
-if [ "${1:-}" = "--fault" ]; then
-    if grep -q '^XCHECK FAIL' "$out/xcheck.log"; then
-        echo "xcheck: the planted fault was found"
-        exit 0
+# Run each order of the resets: the default releases both with clk running, reg_first releases reg_rst_n before clk runs
+status=0
+for order in default reg_first; do
+    log=$out/xcheck_$order.log
+    echo "xcheck: running order $order"
+    if [ "$order" = default ]; then
+        vvp -n "$out/sim" > "$log" 2>&1
+    else
+        vvp -n "$out/sim" "+order=$order" > "$log" 2>&1
     fi
-    echo "xcheck: the planted fault was missed"
-    exit 1
-fi
-grep -q '^XCHECK PASS' "$out/xcheck.log"
+    cat "$log"
+
+    if [ "${1:-}" = "--fault" ]; then
+        if grep -q '^XCHECK FAIL' "$log"; then
+            echo "xcheck: the planted fault was found in order $order"
+        else
+            echo "xcheck: the planted fault was missed in order $order"
+            status=1
+        fi
+    elif ! grep -q '^XCHECK PASS' "$log"; then
+        echo "xcheck: order $order failed"
+        status=1
+    fi
+done
+exit $status

@@ -72,12 +72,15 @@ module lds_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
+  // clk_run gates the pulses of clk and keeps their grid
+  bit   clk_run = 1'b1;
+
   initial begin
     real high;
     void'($value$plusargs("period_ns=%f", period_ns));
     high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(period_ns - high) clk = 1'b1;
+      #(period_ns - high) clk = clk_run;
       #(high) clk = 1'b0;
     end
   end
@@ -1202,6 +1205,77 @@ module lds_tb;
     reg_read_expect(REG_CONFIG, CONFIG_VALUE, "CONFIG");
     reg_read_expect(REG_STATUS, '0, "STATUS");
     reg_read_expect(REG_MODE, '0, "MODE");
+  endtask
+
+  // Power-up with reg_rst_n released before clk runs. Both resets are low
+  // and clk is stopped on entry; the lengths are drawn from the seed.
+  task automatic power_up();
+    int        reg_reset_cycles;
+    int        clk_wait_cycles;
+    int        reset_cycles;
+    bit        reading;
+    bit        ready_seen;
+    int        ready_drops;
+    bit [31:0] mode;
+    bit [31:0] status;
+
+    reg_reset_cycles = $urandom_range(REG_RESET_CYCLES, 2 * REG_RESET_CYCLES);
+    clk_wait_cycles = $urandom_range(2, 7);
+    reset_cycles = $urandom_range(RESET_CYCLES, 40);
+    note($sformatf("power-up: reg_rst_n low for %0d reg_clk cycles, clk starts %0d reg_clk cycles later, rst_n low for %0d clk cycles",
+                   reg_reset_cycles, clk_wait_cycles, reset_cycles));
+
+    // release reg_rst_n with clk stopped
+    repeat (reg_reset_cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // start clk under rst_n
+    repeat (clk_wait_cycles) @(negedge reg_clk);
+    clk_run = 1'b1;
+    repeat (reset_cycles) @(negedge clk);
+    rst_n = 1'b1;
+    note("rst_n high");
+
+    // read MODE and STATUS 30 cycles on, while both readies rise and stay up
+    reading = 1'b1;
+    ready_seen = 1'b0;
+    ready_drops = 0;
+    fork
+      begin
+        wait_cycles(30);
+        reg_access(1'b0, REG_MODE, '0, mode);
+        reg_access(1'b0, REG_STATUS, '0, status);
+        reading = 1'b0;
+      end
+      while (reading) begin
+        @(clk_tick);
+        if (s_ready == 2'b11)
+          ready_seen = 1'b1;
+        else if (ready_seen)
+          ready_drops++;
+      end
+    join
+    note($sformatf("after power-up: MODE 0x%0h, STATUS 0x%0h", mode, status));
+    if (mode != '0 || status != '0)
+      error($sformatf("after power-up MODE reads 0x%08h and STATUS 0x%08h, expected 0 for split mode", mode, status));
+    if (!ready_seen)
+      error("ready not high on both cores after power-up");
+    if (ready_drops != 0)
+      error($sformatf("ready low on a core in %0d cycles after power-up, with no MODE write", ready_drops));
+    stop_on_error();
+  endtask
+
+  // Stop clk in its low phase and pull both resets. The applied-mode flop
+  // keeps the last applied mode, as a power-up may leave it; the bench sets
+  // that state through the ports, since it does not reach inside the design.
+  task automatic power_down();
+    @(negedge clk);
+    clk_run = 1'b0;
+    @(negedge reg_clk);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    decode_paired = 1'b0;
+    note("clk stopped, both resets low");
   endtask
 
   //--------------------------------------------------------------------------
@@ -3208,6 +3282,56 @@ module lds_tb;
     end
   endtask
 
+  // Write address 0x0040 and a window around it from core A, then from core
+  // B with other data, and read both back. In split mode the cores keep
+  // their own words; in paired mode core B's writes would land on core A's.
+  task automatic split_map_traffic();
+    bit [31:0] value [2];
+    lds_beat   check [2];
+    lds_beat   b;
+
+    note("split map: core A then core B write 0x0040 and words 0 to 31");
+    value[0] = $urandom;
+    value[1] = value[0] ^ (32'd1 << $urandom_range(0, 31));
+    for (int c = 0; c < 2; c++) begin
+      offer_window(c, OP_WRITE, 0, 32, 16 * c);
+      b = traffic::stride_beat(c, OP_WRITE, 0, ALL);
+      b.addr = {LANES{16'h0040}};
+      b.data = {LANES{value[c]}};
+      offer(b);
+      wait_idle();
+    end
+
+    // read back from both cores at once
+    for (int c = 0; c < 2; c++) begin
+      offer_window(c, OP_READ, 0, 32, 16 * c);
+      check[c] = traffic::stride_beat(c, OP_READ, 0, ALL);
+      check[c].addr = {LANES{16'h0040}};
+      offer(check[c]);
+    end
+    wait_idle();
+    for (int c = 0; c < 2; c++)
+      if (!check[c].done || check[c].got[0] != value[c])
+        error($sformatf("core %0s read 0x%08h at 0x0040, expected its own 0x%08h", core_name(c), check[c].got[0], value[c]));
+    note($sformatf("split map: 0x0040 holds 0x%08h for core A and 0x%08h for core B", check[0].got[0], check[1].got[0]));
+    stop_on_error();
+  endtask
+
+  // Power-up from time 0, then from the applied mode left at paired and at split
+  task automatic test_power_up();
+    power_up();
+    split_map_traffic();
+    for (int round = 0; round < 2; round++) begin
+      bit paired;
+      paired = round == 0;
+      set_mode(paired);
+      note($sformatf("power-down in %0s mode", paired ? "paired" : "split"));
+      power_down();
+      power_up();
+      split_map_traffic();
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -3226,7 +3350,11 @@ module lds_tb;
     void'($urandom(seed));
     $display("lds_tb: test %0s, seed %0d, LANES %0d, clk period %0.3f ns", test, seed, LANES, period_ns);
 
-    startup();
+    // power_up starts with clk stopped and brings the block up itself
+    if (test == "power_up")
+      clk_run = 1'b0;
+    else
+      startup();
     case (test)
       "workload":    test_workload();
       "random":      test_random(mode == "paired");
@@ -3238,6 +3366,7 @@ module lds_tb;
       "mode_change": test_mode_change();
       "reset_clk":   test_reset_clk();
       "reset_reg":   test_reset_reg();
+      "power_up":    test_power_up();
       default:       error($sformatf("unknown test %0s", test));
     endcase
     wait_idle();
