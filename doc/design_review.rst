@@ -41,11 +41,13 @@ end of the table.
      - serious
      - The synchronizer flops have no reset, and ready stays low while the
        synchronized request differs from the applied mode. A ``reg_clk`` reset
-       reloads the requested mode from the synchronized applied mode, and
-       ``reg_ack`` comes from a register.
+       loads the requested mode from the synchronized applied mode, until
+       ``rst_n`` is seen high, and ``reg_ack`` comes from a register.
      - ``+test=reset_clk`` and ``+test=reset_reg`` pulse one reset in paired
        mode in mid-traffic and access address 0x40 in the first cycle after it
-       ends.
+       ends. ``+test=power_up`` releases ``reg_rst_n`` before ``clk`` runs,
+       with the applied mode left paired and split, and checks that the block
+       comes up split; the four-state check runs the same order.
    * - 4
      - Clock gates keep the synchronous reset from gated flops, so the beat
        buffer pointers keep stale values through ``rst_n``.
@@ -76,8 +78,9 @@ end of the table.
      - The top's storage overflows a 12 um edge strip and the cell estimate.
      - serious
      - Served returns overwrite the operands in the beat buffer, which is also
-       the merge store. The edge strips are 20 to 24 um and are not channels,
-       the die is about 490 x 236 um, and ``LANES`` is set for the whole block.
+       the merge store. The edge strips are not channels and are sized from
+       the front end's cell area, with the die's outline, in LDS
+       specification, Floorplan. ``LANES`` is set for the whole block.
      - The first synthesis reports flops per unit.
        ``scripts/check_floorplan.tcl`` reports edge-strip utilization after
        global placement, which must be 65% or less.
@@ -132,8 +135,9 @@ end of the table.
      - A register reset during a mode change toggles the applied mode for as
        long as the reset lasts, and ``ready`` can rise between changes.
      - serious
-     - ``reg_rst_n`` is synchronized into the ``clk`` domain, and the applied
-       mode is held while it is low and for 3 cycles after. The minimum reset
+     - ``reg_rst_n`` and the end of the request's loading are synchronized
+       into the ``clk`` domain, and the applied mode is held from the reset
+       until 3 cycles after the loading ends. The minimum reset
        of 4 ``reg_clk`` cycles is derived in LDS interface, Resets.
      - ``+test=reset_reg`` asserts a register reset 0 to 6 cycles into a
        ``MODE`` write, 4 and 8 cycles long, at several clock phases, and

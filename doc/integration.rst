@@ -1,8 +1,9 @@
 LDS integration notes
 =====================
 
-The LDS is delivered as a hard block of about 490 x 236 um that abuts shader
-core A on its west edge and shader core B on its east edge. It contains eight
+The LDS is delivered as a hard block of 545.184 x 199.800 um (LDS
+specification, Floorplan) that abuts shader core A on its west edge and shader
+core B on its east edge. It contains eight
 placements of one hardened slice. Its floorplan and budgets are derived in LDS
 specification, and its port behaviour is given in LDS interface.
 
@@ -59,7 +60,10 @@ Clocks and resets
        ``reg_clk``
 
 Each reset may be asserted alone while the other domain runs (LDS interface,
-Resets). Drive each from a register clocked by its own domain's clock.
+Resets). Drive each from a register clocked by its own domain's clock, and
+hold both low from power-up until their own domain has been reset, as a
+power-on reset does. The two can then be released in either order, also
+before ``clk`` runs, and the LDS comes up in split mode.
 
 Port budgets
 ------------
@@ -88,23 +92,26 @@ Pin sides
    * - Edge
      - Pins
    * - West
-     - Core A's ports (``a_*``), spread over the full 236 um
+     - Core A's ports (``a_*``), with ``a_req_ready`` and ``a_ret_valid``
+       within 12 um of the south end
    * - East
-     - Core B's ports (``b_*``), spread over the full 236 um
+     - Core B's ports (``b_*``), with ``b_req_ready`` and ``b_ret_valid``
+       within 12 um of the south end
    * - South, at the spine
      - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, the register port,
        ``scan_en``, ``scan_in`` and ``scan_out``
    * - North
      - None
 
-Each core edge carries 498 pins at 6 lanes, about one every 0.39 um.
+Each core edge carries 498 pins at 6 lanes on M4 and M6. The pin placer sets
+their positions along the edge, and the abstract gives each of them.
 
 Keep-out
 --------
 
-The LDS leaves a 30 x 30 um keep-out on every layer, M1 to M9, centred on the
-seam between its halves (x = 245 um) at about 170 um from its south edge, 72%
-of its height. Nothing of the LDS is placed or routed there, and its supply
+The LDS leaves a 30 x 30 um keep-out on every layer, M1 to M9, in its spine,
+at x = 257.580 to 287.604 um and y = 128.790 to 159.030 um from its lower left
+corner (LDS specification, Spine and keep-out). Nothing of the LDS is placed or routed there, and its supply
 mesh is cut around it. Chip integration places the shader array's droop and
 thermal monitor in it and makes the monitor's connections.
 

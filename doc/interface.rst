@@ -142,9 +142,11 @@ Request and return
 
 A beat is transferred in a cycle in which ``a_req_valid`` and ``a_req_ready``
 are both high. That cycle is cycle 0 of the beat. The core must hold the beat
-stable while ``a_req_valid`` is high and ``a_req_ready`` is low. The block never
-lowers ``a_req_ready`` in reaction to ``a_req_valid`` within a cycle, because
-``a_req_ready`` comes from a register, gated only by ``rst_n``.
+stable while ``a_req_valid`` is high and ``a_req_ready`` is low. The core may
+lower ``a_req_valid`` before the beat is taken, and the block then takes
+nothing. The block never lowers ``a_req_ready`` in reaction to
+``a_req_valid`` within a cycle, because ``a_req_ready`` comes from a register,
+gated only by ``rst_n``.
 
 For every accepted beat the block returns exactly one beat on the return port,
 in the order in which the beats were accepted on that port. ``a_ret_valid`` is
@@ -307,14 +309,18 @@ except where the order is stated to be free.
    * - Both cores on one bank in one cycle
      - One is served and the other is retried inside the block; only latency
        changes
+   * - Both cores, different words (paired mode)
+     - Not ordered. To publish data to the other core, wait for the return of
+       the data write before the write that signals it
 
 Latency and throughput
 ----------------------
 
 Latency is the cycle, counted from cycle 0, in which a beat's return is on the
 port. Without contention it is 7 for a beat whose lanes are all near and 9 for
-a beat with any far lane. Because returns keep acceptance order, a near beat
-accepted behind a far beat can return at up to 9. The specification bounds
+a beat with any far lane. Only active lanes count, as near or far and as lanes
+at a bank, so a beat with no active lane has latency 7. Because returns keep
+acceptance order, a near beat accepted behind a far beat can return at up to 9. The specification bounds
 near latency at 9 and far latency at 11, ports and SRAM reads included.
 
 Each bank serves one lane per cycle, and each of its two SRAMs (see Address
@@ -372,9 +378,10 @@ it has seen ``reg_ack`` low. ``reg_ack`` comes from a register, gated only by
    * - 1
      - ``STATUS``
      - read only
-     - [0] applied mode as last seen by the register domain; [1] ``CHANGING``:
-       requested and applied modes differ
-     - 0
+     - [0] applied mode, as seen in the ``reg_clk`` domain up to 3 cycles of
+       ``reg_clk`` after it changes; [1] ``CHANGING``: ``MODE.PAIRED``
+       differs from bit 0
+     - [0] the applied mode; [1] 0
    * - 2
      - ``CONFIG``
      - read only
@@ -385,6 +392,8 @@ it has seen ``reg_ack`` low. ``reg_ack`` comes from a register, gated only by
      - read 0, writes ignored
      -
      -
+
+Bits not listed read 0, and writes to them are ignored.
 
 Every read, and every write of a register other than ``MODE``, is acknowledged
 in the second cycle after ``reg_req`` is sampled high. Once ``reg_req`` is low
@@ -427,34 +436,57 @@ other runs.
        kept. If no beat was outstanding on either core in the 4 cycles before
        ``rst_n`` fell, every accepted write and atomic has been applied;
        otherwise a write or atomic accepted before the reset may or may not
-       have been applied. The applied mode becomes split, and then follows
-       the requested mode as after a write
+       have been applied. Each word written since the block was last idle for
+       4 cycles then holds the value that some prefix of its operations since
+       then gives, in an order that Meetings on one word or bank allows. The
+       applied mode becomes split, and then follows the requested mode as
+       after a write
    * - ``reg_rst_n`` low
      - 4 cycles of ``reg_clk``
      - ``reg_ack`` is low. The applied mode is held, and the requested mode is
-       reloaded from it, so the mode is kept. Traffic on the core ports goes on
+       loaded from it, so the mode is kept. Traffic on the core ports goes on
+
+Both resets must be low from power-up until their own domain has been reset,
+as a power-on reset gives. They can then be released in either order, and
+``clk`` need not run when ``reg_rst_n`` rises. After power-up the block is in
+split mode, and ``MODE`` and ``STATUS`` read 0.
 
 While ``rst_n`` is low, ``a_req_ready``, ``b_req_ready``, ``a_ret_valid`` and
 ``b_ret_valid`` are low in every cycle, combinationally from ``rst_n``. In the
 first cycle after ``rst_n`` rises, ``a_req_ready`` and ``b_req_ready`` are
 still low. They rise once the applied mode equals the synchronized requested
 mode, within 8 cycles. A beat offered from the first cycle after the reset is
-taken then and is decoded in the requested mode.
+taken then and is decoded in the requested mode. A ``MODE`` write that reaches
+the ``clk`` domain after ``rst_n`` rises takes effect as a mode change after
+the reset.
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low. The ``clk`` domain sees
 ``reg_rst_n`` through a synchronizer and holds the applied mode from at most 3
-cycles of ``clk`` after ``reg_rst_n`` falls until 3 cycles of ``clk`` after it
-sees ``reg_rst_n`` rise. Because 3 cycles of ``clk`` are shorter than one
-cycle of ``reg_clk``, the held mode is in place by the second cycle of the
-reset. It crosses back through a two-stage synchronizer and is loaded into the
-requested mode from the fourth cycle of the reset on, which sets the minimum
-length of 4 cycles.
+cycles of ``clk`` after ``reg_rst_n`` falls. Because 3 cycles of ``clk`` are
+shorter than one cycle of ``reg_clk``, the held mode is in place by the second
+cycle of the reset. It crosses back through a two-stage synchronizer and is
+loaded into the requested mode from the fourth cycle of the reset on, which
+sets the minimum length of 4 cycles. After ``reg_rst_n`` rises, the register
+domain goes on loading the requested mode from the applied mode until it has
+seen ``rst_n`` high, through a synchronizer, in 4 cycles of ``reg_clk`` in a
+row, or until a ``MODE`` write, and the ``clk`` domain holds the applied mode
+until 3 cycles of ``clk`` after it sees that loading end. With ``rst_n`` high,
+the loading ends in the fourth cycle after ``reg_rst_n`` rises.
 
 If ``reg_rst_n`` falls while a mode change is in progress, the change either
 completes within those 3 cycles of ``clk`` or is abandoned. The applied mode
 therefore changes at most once, and the mode after the reset is either the
 old or the written mode. ``a_req_ready`` and ``b_req_ready`` can be low for a
 few cycles during such a reset, as in a mode change.
+
+If ``rst_n`` is low at any time from the fall of ``reg_rst_n`` until the
+register domain's loading ends, the block ends in split mode, because the
+request is loaded from the applied mode that ``rst_n`` has cleared. This holds
+whenever the two resets overlap, and when ``rst_n`` falls in the first cycle
+of ``reg_clk`` after ``reg_rst_n`` rises. From the third cycle on, ``rst_n``
+acts as a reset alone. If ``rst_n`` ends before ``reg_rst_n`` falls, the mode is kept when the applied mode has returned to the requested
+mode before the hold starts, which takes at most 8 cycles of ``clk`` after
+``rst_n`` rises, and is split otherwise.
 
 In the first cycle after ``reg_rst_n`` rises, ``reg_ack`` is still low, and a
 request raised in that cycle is served normally. A read of ``MODE`` then

@@ -60,7 +60,7 @@ hierarchy. The table below adds only where each is placed.
      - Near combines in the edge strips, far combines in the spine. Each
        column of two slices is merged first in its corridor, so that only
        one 264-bit return bus leaves a column toward a combine
-   * - ``lds_mode_ctrl`` (``u_mode``) with its three ``lds_sync``
+   * - ``lds_mode_ctrl`` (``u_mode``) with its five ``lds_sync``
      - Spine, beside the clock entry
    * - ``lds_slice`` (eight placements of one layout)
      - Four in each half
@@ -149,18 +149,19 @@ Beat buffer depth
 A beat holds its beat buffer entry from the edge that ends its acceptance cycle
 until it is released into the return register, one cycle before its return is
 on the port. With latency ``L`` and one beat per cycle, a steady stream
-therefore keeps ``L - 1`` entries full at the start of every cycle.
+therefore keeps ``L - 1`` entries full.
 
-``a_req_ready`` is a register, so it is set one cycle ahead from the occupancy
-at the start of the cycle. It must leave room for the beat that may be taken in
-that cycle and for the one taken in the next, which costs two entries beyond
-the occupancy. The buffer then needs ``(L - 1) + 2 = L + 1`` entries to keep
-full rate.
+``a_req_ready`` is a register. It is set from the occupancy that the cycle's
+acceptance and release leave, and is high when that leaves an entry free for
+the beat of the next cycle. The buffer therefore needs ``(L - 1) + 1 = L``
+entries to keep full rate.
 
-At the nominal far latency of 9 this gives 10 entries. The buffer holds 12,
-which is the figure for the specification's far bound of 11, so that a beat
-delayed by up to two cycles (for example by two extra lanes on one bank) does
-not slow acceptance.
+The buffer holds 10 beats, which keeps full rate up to a latency of 10 cycles,
+one more than the nominal far latency of 9. A beat delayed by one cycle (for
+example by two lanes on one bank) therefore does not slow acceptance. A beat
+with three lanes on one bank delays the beats behind it to a latency of 11.
+After ten of them ``a_req_ready`` is low for one cycle, and the latency is then
+10 again. Conflict-free traffic is not affected.
 
 Atomic rate
 ~~~~~~~~~~~
@@ -208,13 +209,18 @@ interface, Resets. Inside the block, ``u_mode`` keeps the requested mode in the
 the other domain through an ``lds_sync``. Both front ends hold ``ready`` low
 while the synchronized request differs from the applied mode. The applied mode
 changes once both beat buffers are empty and all eight slices report ``idle``.
-A third ``lds_sync`` brings ``reg_rst_n`` into the ``clk`` domain, and the
-applied mode is held while it is low and for 3 cycles after, so that a
-register reset during a mode change cannot toggle the mode back and forth.
+A ``reg_clk`` reset loads the requested mode from the synchronized applied
+mode, and goes on loading it after the reset until ``rst_n``, brought into the
+``reg_clk`` domain by another ``lds_sync``, has been high for 4 cycles. At
+power-up this replaces a request loaded from the applied-mode flop's power-up
+value, before ``clk`` runs, with the split mode that ``rst_n`` gives. Two more
+``lds_sync`` bring ``reg_rst_n`` and the end of that loading into the ``clk``
+domain, and the applied mode is held from the reset until 3 cycles after the
+loading is seen to end, so that a register reset during a mode change cannot
+toggle the mode back and forth.
 
 The synchronizer flops have no reset, so each domain keeps seeing the other's
-mode while it is being reset. A ``reg_clk`` reset reloads the requested mode
-from the synchronized applied mode, and ``reg_ack`` comes from a register. An
+mode while it is being reset. ``reg_ack`` comes from a register. An
 ``rst_n`` reset must last at least 16 cycles, longer than the deepest pipeline
 in the block, and every clock gate opens while its domain's reset is asserted
 so that gated flops take the synchronous reset.
@@ -223,12 +229,12 @@ Floorplan
 ---------
 
 The die holds, from west to east, core A's edge strip, half A, the spine,
-half B and core B's edge strip. Each half is two by two slices. The plan's
-estimates (a slice of 96 x 112 um, strips of 20 to 24 um and a die of about
-490 x 236 um) were replaced by the sizes below once the slice and the front end
-had been synthesized. The floorplan scripts derive each of them from the
-slice's abstract and the front end's cell area, so they follow the RTL until
-the outline is fixed.
+half B and core B's edge strip. Each half is two by two slices. The sizes
+below are the outline fixed at RTL freeze, which the flow builds, and the other
+documents refer to them. The floorplan script derives the height, the halves
+and the spine from the slice's abstract, and holds the strips at their frozen
+width (``STRIP_WIDTH``), since the front end's cell area from synthesis varies
+slightly between machines.
 
 .. list-table::
    :header-rows: 1
@@ -245,16 +251,17 @@ the outline is fixed.
      - 2 x 2 slices, a channel of 11.988 um between the columns and the bus
        corridor of 11.880 um (the 12 um limit in whole rows) between the rows
    * - Edge strip
-     - 34.092 wide (west), 34.110 wide (east), 199.800 tall
-     - One front end (3,952 um2 of cells with scan flops at the floorplan) at
-       60% density, the slice columns then set on the M3 tracks
+     - 43.596 wide (west), 43.614 wide (east), 199.800 tall
+     - One front end (about 4,250 um2 of cells with scan flops and tie cells
+       at the floorplan) at 50% density in 43.578 um, the slice columns then
+       set on the M3 tracks
    * - Spine
      - 40.014 wide, 199.800 tall
      - 30 um keep-out with 5 um on each side
    * - Die
-     - 526.176 x 199.800
-     - 34.092 + 2 x 208.980 + 40.014 + 34.110 wide, two slice rows and the
-       corridor tall, about 2.6 times as wide as tall
+     - 545.184 x 199.800
+     - 43.596 + 2 x 208.980 + 40.014 + 43.614 wide, two slice rows and the
+       corridor tall, 2.73 times as wide as tall
 
 Slice
 ~~~~~
@@ -314,35 +321,35 @@ Placements (lower left corner of the placed outline):
    * - ``u_slice_a0``
      - Half A, north, next to the edge strip
      - MX
-     - 34.092, 105.840
+     - 43.596, 105.840
    * - ``u_slice_a1``
      - Half A, south, next to the edge strip
      - R0
-     - 34.092, 0
+     - 43.596, 0
    * - ``u_slice_a2``
      - Half A, north, next to the spine
      - MX
-     - 144.576, 105.840
+     - 154.080, 105.840
    * - ``u_slice_a3``
      - Half A, south, next to the spine
      - R0
-     - 144.576, 0
+     - 154.080, 0
    * - ``u_slice_b2``
      - Half B, north, next to the spine
      - R180
-     - 283.086, 105.840
+     - 292.590, 105.840
    * - ``u_slice_b3``
      - Half B, south, next to the spine
      - MY
-     - 283.086, 0
+     - 292.590, 0
    * - ``u_slice_b0``
      - Half B, north, next to the edge strip
      - R180
-     - 393.570, 105.840
+     - 403.074, 105.840
    * - ``u_slice_b1``
      - Half B, south, next to the edge strip
      - MY
-     - 393.570, 0
+     - 403.074, 0
 
 In R0 the slice's bus edge is its north edge. The south row stays in R0 and
 the north row is turned MX, so both face the corridor. MY and R180 mirror half
@@ -368,10 +375,11 @@ the per-bank counters add about 1,300 flops, 4,230 in all, or 1,540 um2. With a
 third more for the read multiplexers and control, a front end needs about
 2,050 um2 of cells (estimate).
 
-That estimate was low. The synthesized front end, with its scan flops, takes
-3,952 um2 of cells. At 60% density that is 6,587 um2, or 33.1 um over the
-199.26 um of rows, and with a 1 um halo 34.074 um is taken on the site grid.
-The top's run records give the strips' utilization after global placement.
+That estimate was low. The synthesized front end, with its scan flops and their
+tie cells, takes about 4,250 um2 of cells. The strips are sized at 50% density,
+which leaves room for the repair and hold cells that the later stages add, so
+the front end takes 42.6 um over the 199.26 um of rows, and with a 1 um halo
+43.578 um is taken on the site grid.
 The beat buffer is also the merge store, because a second store for returned
 words would not fit. The floorplan check reports each strip's utilization after
 global placement, which must be 65% or less.
@@ -386,9 +394,10 @@ combines, the mode control and the clock entry. These take little area
 in all.
 
 The keep-out is 30 x 30 um on every layer, M1 to M9, and is left empty for the
-shader array's droop and thermal monitor. It sits on the seam, centred on
-x = 263.1 um, at 72% of the die height, 0.72 x 199.8 = 143.9 um, so it spans
-128.8 to 159.0 um. Chip integration places the monitor there.
+shader array's droop and thermal monitor. It is centred on the die's width,
+x = 272.592 um, at 72% of the die height, 0.72 x 199.8 = 143.9 um, and on the
+site and row grid spans x = 257.580 to 287.604 um and y = 128.790 to
+159.030 um. Chip integration places the monitor there.
 
 The far crossbars cross the seam south of the keep-out, next to the corridors.
 Each way carries one core's far requests, 6 x 47 + 4 = 286 wires, and the other
@@ -399,10 +408,10 @@ horizontal tracks. The 968 wires of both directions take about a fifth of them.
 Die
 ~~~
 
-The die is 34.092 + 2 x 208.980 + 40.014 + 34.110 = 526.176 um wide and
-199.8 um tall, about 2.6 times as wide as tall, against the plan's twice. The
-long side runs between the two shader cores. The wider strips that the front
-end needs make the die wider than planned.
+The die is 43.596 + 2 x 208.980 + 40.014 + 43.614 = 545.184 um wide and
+199.8 um tall, 2.73 times as wide as tall, against the plan's twice. The long
+side runs between the two shader cores. The wider strips that the front end
+needs make the die wider than planned.
 
 Layers
 ~~~~~~
@@ -445,7 +454,7 @@ the flops that feed them share the same branches.
 
 ``reg_clk`` drives a small local tree in the mode control. Every clock gate is
 an ``lds_clock_gate``, which wraps the kit's ``ICGx1`` with ``scan_en`` on its
-test enable. The two domains meet only at the three ``lds_sync`` synchronizers.
+test enable. The two domains meet only at the five ``lds_sync`` synchronizers.
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ Units and hierarchy
    * - ``lds_mode_ctrl``
      - ``u_mode``
      - Register port, requested and applied mode, drain, the synchronizers
-       of both modes and of ``reg_rst_n``
+       of both modes, of both resets and of the request's loading
    * - ``lds_slice``
      - ``u_slice_a0`` .. ``u_slice_a3``, ``u_slice_b0`` .. ``u_slice_b3``
      - Hard partition: four banks with their picks, atomic units and write
