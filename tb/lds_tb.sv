@@ -3317,7 +3317,68 @@ module lds_tb;
     stop_on_error();
   endtask
 
-  // Power-up from time 0, then from the applied mode left at paired and at split
+  // reg_rst_n alone and then rst_n alone in paired mode, with no MODE write
+  // after either. The register domain has to end its loading of the request
+  // on its own once it sees rst_n high; otherwise the clk domain keeps holding
+  // the applied mode, and after rst_n that is split.
+  task automatic resets_in_turn();
+    lds_beat   after [$];
+    lds_beat   check;
+    lds_beat   b;
+    bit [31:0] value;
+    int        ready_drops;
+
+    set_mode(1'b1);
+
+    // pulse reg_rst_n with ready watched
+    note("reg_rst_n alone in paired mode, no MODE write after");
+    mode_steady = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_read_expect(REG_MODE, 32'd1, "MODE after reg_rst_n");
+    reg_read_expect(REG_STATUS, 32'd1, "STATUS after reg_rst_n");
+    wait_cycles(40);
+    mode_steady = 1'b0;
+
+    // pulse rst_n with a write of 0x0040 from core A queued behind it
+    note("rst_n alone, no MODE write after");
+    value = $urandom;
+    b = traffic::stride_beat(0, OP_WRITE, 0, ALL);
+    b.addr = {LANES{16'h0040}};
+    b.data = {LANES{value}};
+    after.push_back(b);
+    pulse_reset(after, 1'b1);
+    wait_idle();
+
+    // check ready stays up with the block idle
+    ready_drops = 0;
+    repeat (20) begin
+      @(clk_tick);
+      if (s_ready != 2'b11)
+        ready_drops++;
+    end
+    if (ready_drops != 0)
+      error($sformatf("ready low on a core in %0d of 20 idle cycles after rst_n, with no MODE write", ready_drops));
+
+    // read the mode back
+    reg_read_expect(REG_MODE, 32'd1, "MODE after rst_n");
+    reg_read_expect(REG_STATUS, 32'd1, "STATUS after rst_n");
+
+    // read 0x0040 from core B, which names core A's word only in paired mode
+    check = traffic::stride_beat(1, OP_READ, 0, ALL);
+    check.addr = {LANES{16'h0040}};
+    offer(check);
+    wait_idle();
+    if (!check.done || check.got[0] != value)
+      error($sformatf("core B read 0x%08h at 0x0040, expected core A's 0x%08h of the paired map", check.got[0], value));
+    note($sformatf("after both resets: paired map, 0x0040 holds 0x%08h for both cores", check.got[0]));
+    stop_on_error();
+  endtask
+
+  // Power-up from time 0, then from the applied mode left at paired and at
+  // split, then each domain reset alone with no MODE write
   task automatic test_power_up();
     power_up();
     split_map_traffic();
@@ -3330,6 +3391,7 @@ module lds_tb;
       power_up();
       split_map_traffic();
     end
+    resets_in_turn();
   endtask
 
   //--------------------------------------------------------------------------
