@@ -159,6 +159,55 @@ made with `--record`, and their figures now stand in `runs/signoff.csv`:
 Both: 0 DRC violations, LVS 7 of 7, clock slew 20.9 ps (A0) and 20.1 ps
 (B0), mutants 100% (control 90%), coverage pass.
 
+## Rebuild on a fourth machine, with Vt swaps for setup in B0 (runs lds_slice_s14 and lds_slice_b0_s14)
+
+The build folder was empty again. `make -C flow/lds_slice all` (cores 0 to
+7, eight threads) built the slice to GDS and views in 24 minutes at 255d2e0;
+the slice's RTL and flow are unchanged since 1900b44. `make slice-b0` (cores
+8 to 14, eight threads) then added 450 cells and resized 23 (allowance
+check: 2.86% of at most 499, largest move of an A0 cell 0.810 um), but on
+this build the re-route of every net cost setup:
+
+```
+timing: A0 routed, B0 constraints, setup slow 15.5, fast 153.1
+timing: B0, extracted, setup slow -15.8, fast 151.3
+eco: 28 pins over the transition limit before
+eco: 3 drivers to swap to SLVT
+```
+
+Its first sign-off run read setup -15.8 ps at SS (`far_bank_q[9]` through
+eleven LVT and RVT cells into an SRAM's `wd_in[29]`, 2 of 4,100 endpoints)
+and 5 pins of one net 0.8 to 2.0 ps over 110 ps. The Vt stage of the ECO
+(`eco_vt.tcl`, 3be7195) now also gives the failing paths' own combinational
+cells their SLVT twins, worst path first, each tried on the timer and undone
+if it lowers hold, until setup has 3 ps. Three buffers took setup to +3.8 ps,
+hold unchanged:
+
+```
+eco: setup -15.8 ps, hold 5.1 ps before the setup swaps
+eco: load_slew7991 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL for setup
+eco: wire7990 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL for setup
+eco: place5095 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL for setup
+eco: setup pass 1, setup 3.8 ps, hold 5.1 ps, 3 cells for setup
+eco: 5 pins over the transition limit after
+```
+
+The five pins are sinks of one net (`net4788`, 22 sinks, driven by
+`place4789`, already swapped to `BUFx6f_ASAP7_75t_SL`), whose wire the
+re-route lengthened: the ECO's repair on the global routes, at a 15%
+margin, did not see it. A trial at a 20% margin (in a folder of its own)
+added 845 cells and stopped at the allowance of 499, so the margin stays at
+15% and the miss stands in `signoff/pending`.
+
+| Run | Command | Verdict | Setup, SS | Hold, FF | Power | Drop |
+|---|---|---|---|---|---|---|
+| `lds_slice_s14` | `signoff run signoff/lds_slice.toml -j 4 --record --out build/signoff/lds_slice_s14` (cores 8 to 11) | SIGNOFF PASS, 27 checks passed | +13.8 ps | +13.6 ps | 44.98 mW | 0.632% |
+| `lds_slice_b0_s14` | `signoff run signoff/lds_slice_b0.toml -j 4 --record --out build/signoff/lds_slice_b0_s14` (cores 8 to 11), on the layout with the setup swaps | SIGNOFF FAIL, 27 checks passed, electrical failed (5 pins, worst 112.0 ps against 110 ps) | +3.8 ps | +5.1 ps (B0's 10 ps uncertainty) | 45.02 mW | 0.633% |
+
+Both runs' figures now stand in `runs/signoff.csv`. B0's clock slew is
+19.3 ps and its port skew 23.5 ps; 0 DRC violations and mutants pass in
+both.
+
 ## B0 stepping (runs lds_slice_b0 and lds_slice_b0_rec)
 
 B0 raises the hold uncertainty to 10 ps and tightens the data transition limit
