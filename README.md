@@ -12,32 +12,38 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 
 The design is not signed off. The slice is signed off (SIGNOFF PASS):
 rebuilt from an empty build folder on this machine by the committed flow,
-its sign-off run `lds_slice_s13` passed with setup +17.4 ps and hold
-+14.1 ps, and its B0 stepping, the hold and transition ECO on that routed
-database (`make slice-b0`: 460 cells added and 24 resized, 2.90%, no cell
-moved over 0.81 um), passed as `lds_slice_b0_s13` with setup +3.5 ps and
-hold +5.2 ps at B0's 10 ps uncertainty. Both runs' figures stand in
-`runs/signoff.csv`.
+its sign-off run `lds_slice_s14` passed with setup +13.8 ps and hold
++13.6 ps. Its B0 stepping, the hold and transition ECO on that routed
+database (`make slice-b0`: 450 cells added and 27 resized or Vt-swapped,
+2.86%, no cell moved over 0.81 um), gave SIGNOFF FAIL as
+`lds_slice_b0_s14`: setup +3.8 ps and hold +5.1 ps at B0's 10 ps
+uncertainty, but 5 pins of one net 0.8 to 2.0 ps over B0's 110 ps. The
+same flow passed on the previous machine's build (`lds_slice_b0_s13`).
+Both runs' figures stand in `runs/signoff.csv`.
 
-The RTL is frozen at 71e7585. The top is not closed. Its routed layout of
-record is run P17c: placement P17 (far clock gates moved to their
-registers), P17b's tree (balanced at its leaves), a global route with 145
-of overflow (P14: 318), five detailed passes that left 892 markers (P14:
-16,859 after two), fill, final views and GDS. On its extracted routes the
-flow reads setup -166.4 ps, hold -121.7 ps at the slow corner and -94.7 ps
-at the fast, and 6,762 pins over the transition limit. Its sign-off run
-`lds_p17c` (`--record`) gave SIGNOFF OPEN with 22 checks passed: setup -166.4 ps and hold
--121.7 ps at SS (-94.7 ps at FF), drop 2.688% on VSS, 6,762 pins over the
-transition limit, port-register skew 102.4 ps, 893 routing violations,
-135 shorts in LVS and 139 deck errors (P14: 16,378, 1,219 and 1,234) are
-open in `signoff/pending`. The routed clock keeps the top
-open: on the global routes of P17b, P18 and P19 the clock arrives 70 to
-140 ps later than the tree stage estimated, and one half's slices up to
-100 ps after the other's, because the clock nets take routes three to four
-times their half-perimeters (`runs/lds/README.md`, P18 and P19). The top's
-B0 stepping cannot yet run within its allowance (below). P14 and its
-sign-off run `lds_p14` are the previous layout of record. The figures below
-name the runs that made them.
+The RTL was frozen at 71e7585 and changed once since, at caf8854, to mend
+the mode after power-up: released before `clk` runs, `reg_rst_n` could
+leave the block in paired mode (LDS interface, Resets). The top is not
+closed. Its routed layout of record is run P20, the top at that RTL from
+an empty build folder (flow of 49fce3b): placement at -11.9 ps, a tree
+repaired at a 30% transition margin (-87.8 ps, hold -2.8 ps), a global
+route with 727 of overflow, five detailed passes that left 3,928 markers,
+fill, final views and GDS. Its sign-off run `lds_p20` (`--record`) gave
+SIGNOFF OPEN with 22 checks passed: setup -241.9 ps at SS, hold -60.7 ps
+at SS and -65.5 ps at FF, 1,914 pins over the transition limit, drop
+2.970% on VSS, port-register skew 101.6 ps, 3,934 routing violations, 269
+shorts in LVS and 639 deck errors are open in `signoff/pending`. Against
+the previous layout of record, P17c at 71e7585 (`lds_p17c`: -166.4 ps,
+hold -121.7 ps, 6,762 pins over, 893 routing violations), P20 has half
+the hold miss and a third of the transitions, but worse setup and four
+times the routing violations, on M6 and M7 where its global route
+overflowed. The routed clock keeps the top open: on the global routes of
+P17b, P18, P19 and P20 the clock arrives 60 to 140 ps later than the tree
+stage estimated, and one half's slices up to 100 ps after the other's,
+because the clock nets take routes three to four times their
+half-perimeters (`runs/lds/README.md`, P18 and P19). The top's B0 stepping
+cannot yet run within its allowance (below). The figures below name the
+runs that made them.
 
 ## Documents
 
@@ -105,17 +111,17 @@ Figures come from the runs named beside them. A run named by a folder is a
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +17.4 ps; +10.5 ps on an earlier build of the same flow | `lds_slice_s13` (SIGNOFF PASS, recorded), layout of 1900b44; `lds_slice_rec` at 682fdb9 |
-| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +14.1 ps; +11.9 ps on the earlier build | `lds_slice_s13`; `lds_slice_rec` |
-| Setup at SS, slice, B0 | 909 ps, slack 0 | +3.5 ps; +1.1 ps and +8.7 ps on earlier builds | `lds_slice_b0_s13` (SIGNOFF PASS, recorded); `lds_slice_b0_s12`, `lds_slice_b0_rec` |
-| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +5.2 ps | `lds_slice_b0_s13` |
-| Transition, slice, B0 | 110 ps | no pin over the limit, worst 108.2 ps at SS | `lds_slice_b0_s13` |
-| Static drop, slice share, B0 | 1% per rail | 0.633% VDD, 0.468% VSS | `lds_slice_b0_s13` |
-| B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 460 added, 24 resized (2.90%), 9 moved, largest move 0.810 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0_s13` |
-| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P14 (71e7585, empty build folder, eight threads): -50.0 ps placed (TNS -17,466.3 ps over 743 endpoints, the old beat register's `old_pending` into `old_bank`; -24.1 ps with the strips sized at 50%, placement P16, target met), -191.1 ps after the tree, -46.4 ps after setup repair, -116.1 ps after hold repair (`b_req_valid` into `u_fe_b/in_row`), -149.0 ps on the global route, -174.6 ps on its extracted routes in the flow's final stage after a detailed route capped at two passes, -222.2 ps at SS in sign-off (`b_req_valid` into `u_fe_b/in_row[28]`, 1,851 endpoints, `lds_p14`); P15 (P14's placement, tree balanced at its leaves, 9d28b33): -176.1 ps after the tree, -61.1 ps after setup and hold repair (`u_fe_b/old_pending[0]` into `old_bank`); P13 (71e7585, the old beat register off its gate, eight threads): -17.3 ps placed (TNS -1,135.0 ps over 200 endpoints, target met), -138.5 ps after the tree before repair, -13.0 ps after setup repair, -101.7 ps after hold repair (`b_req_addr[36]` into `u_fe_b/in_diff_word`); P11 (906b61e, one-hot banks in the front end, four threads): -45.1 ps placed (TNS -10,706.8 ps over 494 endpoints, `u_fe_b/stall_n[0]` into the old beat register through its load select), -208.9 ps after the tree before repair (`u_xbar_ab/far_hit[0]` into `u_slice_b0`, launched 100 ps after the slice's clock), setup repair stalled at -110.3 ps on `u_fe_b/old_onehot`; P10 (139bcdc, return merges in their corridors, 9da3deb): -95.8 ps placed (TNS -9,221.0 ps over 324 endpoints); P9 (139bcdc, flow 2414104): -13.5 ps placed (TNS -741.9 ps over 121 endpoints), -59.1 ps after the tree's setup repair and -135.5 ps after its hold repair, -156.7 ps on the global route (`u_fe_b/in_bank` into `old_pending`, behind a hold cell on the register's output); P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P14, P15, P13, P11, P10, P9, P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
-| Hold at FF, top | 0 | P14: +10.1 ps (slow) and +5.8 ps (fast) after the tree's hold repair (13,509 delay cells at the registers' pins, then the resizer), -94.0 / -83.8 ps on the global route, -120.6 / -114.2 ps extracted in the flow's final stage, -114.2 ps at FF in sign-off (`u_fe_b/in_data` into the beat buffer, 1,759 endpoints, `lds_p14`); P15: +4.8 / +6.1 ps after the tree; P13: +10.4 ps (slow) and -13.4 ps (fast) after the tree's hold repair, `repair_design` and legalization (two beat buffer words of `u_fe_a`); on P9's tree, hold repair with the functional paths first: +9.6 ps, setup -147.0 ps against -169.0 ps in one pass; P9: +5.0 ps after the tree's hold repair, -108.0 ps on the global route (a beat buffer word clocked 216.7 ps after its launch, through its slot's gate); P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P14, P15 and P13; runs P9, P7 and P6; top placements P3, P4 and P5 |
+| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +13.8 ps; +17.4 ps and +10.5 ps on earlier builds of the same flow | `lds_slice_s14` (SIGNOFF PASS, recorded), layout built at 255d2e0; `lds_slice_s13`, `lds_slice_rec` |
+| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +13.6 ps; +14.1 ps and +11.9 ps on the earlier builds | `lds_slice_s14`; `lds_slice_s13`, `lds_slice_rec` |
+| Setup at SS, slice, B0 | 909 ps, slack 0 | +3.8 ps after three Vt swaps for setup (-15.8 ps before them); +3.5, +1.1 and +8.7 ps on earlier builds | `lds_slice_b0_s14` (SIGNOFF FAIL on transitions, recorded), ECO at 3be7195; `lds_slice_b0_s13`, `lds_slice_b0_s12`, `lds_slice_b0_rec` |
+| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +5.1 ps | `lds_slice_b0_s14` |
+| Transition, slice, B0 | 110 ps | missed: 5 pins of one net at 110.8 to 112.0 ps at SS (no pin over on the previous build, worst 108.2 ps) | `lds_slice_b0_s14`; `lds_slice_b0_s13` |
+| Static drop, slice share, B0 | 1% per rail | 0.633% | `lds_slice_b0_s14` |
+| B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 450 added, 27 resized or swapped (2.86%), largest move 0.810 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0_s14` |
+| Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P20 (caf8854, empty build folder, eight threads): -11.9 ps placed (TNS -362.0 ps over 108 endpoints, target met), -87.8 ps after the tree's repairs, -181.1 ps on the global route, -241.9 ps extracted and at SS in sign-off (`u_xbar_ab/far_hit[5]` into `u_slice_b0`, 1,379 endpoints, `lds_p20`); P17c (71e7585): -166.4 ps in sign-off (`lds_p17c`); P14 (71e7585, empty build folder, eight threads): -50.0 ps placed (TNS -17,466.3 ps over 743 endpoints, the old beat register's `old_pending` into `old_bank`; -24.1 ps with the strips sized at 50%, placement P16, target met), -191.1 ps after the tree, -46.4 ps after setup repair, -116.1 ps after hold repair (`b_req_valid` into `u_fe_b/in_row`), -149.0 ps on the global route, -174.6 ps on its extracted routes in the flow's final stage after a detailed route capped at two passes, -222.2 ps at SS in sign-off (`b_req_valid` into `u_fe_b/in_row[28]`, 1,851 endpoints, `lds_p14`); P15 (P14's placement, tree balanced at its leaves, 9d28b33): -176.1 ps after the tree, -61.1 ps after setup and hold repair (`u_fe_b/old_pending[0]` into `old_bank`); P13 (71e7585, the old beat register off its gate, eight threads): -17.3 ps placed (TNS -1,135.0 ps over 200 endpoints, target met), -138.5 ps after the tree before repair, -13.0 ps after setup repair, -101.7 ps after hold repair (`b_req_addr[36]` into `u_fe_b/in_diff_word`); P11 (906b61e, one-hot banks in the front end, four threads): -45.1 ps placed (TNS -10,706.8 ps over 494 endpoints, `u_fe_b/stall_n[0]` into the old beat register through its load select), -208.9 ps after the tree before repair (`u_xbar_ab/far_hit[0]` into `u_slice_b0`, launched 100 ps after the slice's clock), setup repair stalled at -110.3 ps on `u_fe_b/old_onehot`; P10 (139bcdc, return merges in their corridors, 9da3deb): -95.8 ps placed (TNS -9,221.0 ps over 324 endpoints); P9 (139bcdc, flow 2414104): -13.5 ps placed (TNS -741.9 ps over 121 endpoints), -59.1 ps after the tree's setup repair and -135.5 ps after its hold repair, -156.7 ps on the global route (`u_fe_b/in_bank` into `old_pending`, behind a hold cell on the register's output); P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P14, P15, P13, P11, P10, P9, P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
+| Hold at FF, top | 0 | P20: -2.8 / -13.4 ps after the tree, -41.0 / -48.6 ps on the global route, -60.7 ps at SS and -65.5 ps at FF in sign-off (1,706 endpoints, `lds_p20`); P17c: -121.7 / -94.7 ps (`lds_p17c`); P14: +10.1 ps (slow) and +5.8 ps (fast) after the tree's hold repair (13,509 delay cells at the registers' pins, then the resizer), -94.0 / -83.8 ps on the global route, -120.6 / -114.2 ps extracted in the flow's final stage, -114.2 ps at FF in sign-off (`u_fe_b/in_data` into the beat buffer, 1,759 endpoints, `lds_p14`); P15: +4.8 / +6.1 ps after the tree; P13: +10.4 ps (slow) and -13.4 ps (fast) after the tree's hold repair, `repair_design` and legalization (two beat buffer words of `u_fe_a`); on P9's tree, hold repair with the functional paths first: +9.6 ps, setup -147.0 ps against -169.0 ps in one pass; P9: +5.0 ps after the tree's hold repair, -108.0 ps on the global route (a beat buffer word clocked 216.7 ps after its launch, through its slot's gate); P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P14, P15 and P13; runs P9, P7 and P6; top placements P3, P4 and P5 |
 | Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
-| Static drop, top share | 2% per rail | P14: 1.988% VDD, 2.336% VSS, in the corridor east of the spine; P7: 2.005% and 2.069%; P6: 5.84% and 4.87% at the slices | `lds_p14`, `lds_p7`, `lds_p6` |
+| Static drop, top share | 2% per rail | P20: 2.874% VDD, 2.970% VSS (west strip and half A's corridor); P17c: 2.645% and 2.688%; P14: 1.988% VDD, 2.336% VSS, in the corridor east of the spine; P7: 2.005% and 2.069%; P6: 5.84% and 4.87% at the slices | `lds_p20`, `lds_p17c`, `lds_p14`, `lds_p7`, `lds_p6` |
 | Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `lds_slice_rec` |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
 | Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, e9fe132 |
@@ -126,20 +132,20 @@ Figures come from the runs named beside them. A run named by a folder is a
 | Keep-out | 30 x 30 um, all layers, on the seam | 30.024 x 30.240 um, all layers, on the seam | top floorplan P2 |
 | Outline | about twice as wide as tall | 545.184 x 199.800 um, 2.73 (front-end strips 43.578 um wide, sized at 50%); P14 routed at 530.982 x 199.800 um (strips at 60%) | placement P16 and run P14 at 71e7585 |
 | Edges, layers, orientations, SRAM pairs, strips, slice chains | as specified | 30 of 30 checks pass on the corridor of 11.88 um (runs c2 and c6); the top's chains are stitched at `make -C flow/lds scan` | `make check-floorplan`; CI on the placed slice's views |
-| Global route, top | no overflow before detailed routing | P14: 318 (M6 193, M7 81, M5 16) after 12 overflow iterations, in the corridor at the inner columns' bus edges; P9: 1,258 (M7 697, M6 264, M5 163) after 12 overflow iterations, at the mouth of half B's west column as on P7, with the centre pairs cut over the corridor; P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P7: 933 (M7 530), with the centre pair in the corridor; P3: 612 | runs P14, P9, P6, P7 and P3's global route (`runs/lds/README.md`) |
-| SLVT share | at most 28% of cells per level | slice 18.77%; top 7.54% routed (P14, 6,570 of 87,185 cells); 6.50% on P6 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec`, P14 and P6 |
-| Hold buffers | under 8% of cell area per level | slice 7.44%; top 7.88% routed (P14: 13,966 hold cells, 1,009.1 um2, with hold missed by 114.2 ps at the fast corner on the routes: no repair after the tree); 6.6% on P15's tree; 6.48% on P6 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec`, P14 and P6; P15's tree stage |
+| Global route, top | no overflow before detailed routing | P20: 727 (M7 336, M6 258, M4 55) after 12 overflow iterations, at the inner columns' bus edges, heavier in half B; P17c: 145; P14: 318 (M6 193, M7 81, M5 16) after 12 overflow iterations, in the corridor at the inner columns' bus edges; P9: 1,258 (M7 697, M6 264, M5 163) after 12 overflow iterations, at the mouth of half B's west column as on P7, with the centre pairs cut over the corridor; P6: 487 (M7 210, M6 205, M5 53) after 12 overflow iterations in 46 minutes, at the mouths of half B's bus edges; P7: 933 (M7 530), with the centre pair in the corridor; P3: 612 | run P20, runs P14, P9, P6, P7 and P3's global route (`runs/lds/README.md`) |
+| SLVT share | at most 28% of cells per level | slice 18.77%; top 7.64% routed (P20, 7,315 of 95,697 cells); 7.54% on P14; 6.50% on P6 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec`, P20, P14 and P6 |
+| Hold buffers | under 8% of cell area per level | slice 7.44%; top 7.01% routed (P20: 13,945 hold cells, 955.5 um2, hold missed by 65.5 ps at FF on the routes); 7.88% on P14 (13,966 hold cells, 1,009.1 um2, with hold missed by 114.2 ps at the fast corner on the routes: no repair after the tree); 6.6% on P15's tree; 6.48% on P6 | `scripts/cell_mix.tcl` on the final databases of `lds_slice_rec`, P20, P14 and P6; P15's tree stage |
 | DRC and LVS, slice | no class beyond a stock block's | pass, 0 router markers | `lds_slice_rec` |
-| DRC and LVS, top | no class beyond a stock block's | P14: 1,234 deck errors in 16 of 19 rules, 16,378 routing violations, 1,219 shorts in LVS, after a detailed route capped at two passes | `lds_p14` |
-| Transition, top | 150 ps | P14: 7,744 pins over at SS, worst 494 ps on `u_fe_a`'s beat buffer data gates (no repair after the tree) | `lds_p14` |
-| Port-register skew, top | 45.5 ps | P14: 128.2 ps at SS (202 of 1,577 port registers over) | `lds_p14` |
+| DRC and LVS, top | no class beyond a stock block's | P20: 639 deck errors in 13 of 16 rules, 3,934 routing violations, 269 shorts in LVS, after five detailed passes (P17c: 139, 893 and 135); P14: 1,234 deck errors in 16 of 19 rules, 16,378 routing violations, 1,219 shorts in LVS, after a detailed route capped at two passes | `lds_p20`, `lds_p17c`; `lds_p14` |
+| Transition, top | 150 ps | P20: 1,914 pins over at SS, worst 962.4 ps on `u_fe_a`'s beat buffer data gates (tree repaired at a 30% margin, no repair after it); P17c: 6,762; P14: 7,744 pins over at SS, worst 494 ps on `u_fe_a`'s beat buffer data gates (no repair after the tree) | `lds_p20`, `lds_p17c`; `lds_p14` |
+| Port-register skew, top | 45.5 ps | P20: 101.6 ps at SS (16 of 1,576 port registers over); P17c: 102.4 ps (300 over); P14: 128.2 ps at SS (202 of 1,577 port registers over) | `lds_p20`, `lds_p17c`; `lds_p14` |
 | Scan shift, slice | every chain shifts as traced | 2 chains of 936 flops pass | `make scan-shift` |
-| Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 13) | `scripts/scan_shift.sh lds` on P6's stitched top (RTL 9d0a602, flow 682fdb9), 673 s; P5's earlier |
-| Coverage | 90% of lines and branches | 100% of 839 lines and 199 branches | `--only coverage,mutants` at 71e7585 (`mutants_lds_s12`) |
+| Scan shift, top | every chain shifts as traced | 32 of 32 chains pass (16 slice chains of 936 flops, 15 `clk` chains, one `reg_clk` chain of 18) | `scripts/scan_shift.sh lds` on P20's stitched top (RTL caf8854), 489 s; P6's and P5's earlier |
+| Coverage | 90% of lines and branches | 100% of lines and branches | `--only coverage,mutants` at 267dbd9; 839 lines and 199 branches at 71e7585 (`mutants_lds_s12`) |
 | Testbench mutants, slice | 85% overall, 70% control | 100% and 90% | `slice_full2` |
-| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%, one proved equivalent) and 19 of 20 (95%); survivor 28 (a bank's busy stuck at 0) only lets ready rise up to two cycles sooner after a mode change, never before the interface allows, and 99 adds an SRAM read whose word nothing uses, so neither changes what the specification defines; 24 (an old lane's one-hot bank stuck in the odd SRAMs' closed lookup) is killed by the offsets run's timed atomic beats of 7b20f24 | `--only coverage,mutants` at 71e7585 (`mutants_lds_s12`) |
+| Testbench mutants, top | 85% overall, 70% control | 29 of 30 (96.7%, one proved equivalent) and 19 of 20 (95%); survivor 28 (a bank's busy stuck at 0) only lets ready rise up to two cycles sooner after a mode change, never before the interface allows, and 99 adds an SRAM read whose word nothing uses, so neither changes what the specification defines; 24 (an old lane's one-hot bank stuck in the odd SRAMs' closed lookup) is killed by the offsets run's timed atomic beats of 7b20f24; 17 (the new `rst_n` synchronizer stuck at 0) is killed by the power-up run's resets in turn (afabbb6) | `--only lock,design,bench,mutants` at afabbb6; `mutants_lds_s12` at 71e7585 |
 | Murphi models | no error, each under 5 minutes | pass (661,402 / 188,096 / 71,798 states) | `make model`, c307525 |
-| Four-state reset check | no unknown control output | pass | `scripts/xcheck.sh` in CI |
+| Four-state reset check | no unknown control output | pass in both orders of the resets, also with `reg_rst_n` released before `clk` runs | `scripts/xcheck.sh` in CI |
 
 ## Status
 
@@ -220,15 +226,29 @@ Closed:
   98.496 x 93.960 um (52.8% utilization at the floorplan), the top's
   545.184 x 199.800 um, with the front-end strips sized at 50% (placement
   P16; the cells fill them to 56%).
+- The mode after power-up is split in either order of the resets (caf8854):
+  after a register reset the register domain goes on loading the requested
+  mode from the applied mode until `rst_n` has been seen high, so a
+  `reg_rst_n` released before `clk` runs no longer takes the applied-mode
+  flop's power-up value as the request. The testbench's `power_up` run
+  (267dbd9, afabbb6) fails on 255d2e0 and passes here, the four-state check
+  covers that order, a lockstep run against 255d2e0 (two seeds of 200,000
+  cycles) found no output differing, and the mutation run catches the new
+  synchronizer's stuck output. The top was laid out again at this RTL (run
+  P20).
+- The top's outline stays at the one fixed at RTL freeze, 545.184 x
+  199.800 um, with the strips held at 43.578 um (`STRIP_WIDTH`, 49fce3b),
+  and the documents give it, the slice placements and the keep-out once.
 - Own checks: floorplan and scan targets, SLVT share and hold-buffer area,
   scan shift simulation, four-state reset check, and flat timing across the
   levels, each seen to fail on a planted fault.
 
 Open (each miss stands in `signoff/pending`):
 
-- The top misses timing. Run P17c reads setup -166.4 ps and hold -121.7 ps (SS) in sign-off, with half A's
-  slices clocked 97 to 126 ps after the top registers' mean at the slow
-  corner on its routes. The tree stage now repairs transitions at a 30%
+- The top misses timing. Run P20 reads setup -241.9 ps and hold -65.5 ps
+  (FF) in sign-off, with half B's slices clocked 20 to 82 ps after the top
+  registers' mean at the slow corner on its routes; run P17c read -166.4 ps
+  and -121.7 ps (SS), with half A's slices 97 to 126 ps late. The tree stage now repairs transitions at a 30%
   margin (P18), and a tree buffered every 60 um (P19) did not keep the
   routed clock in line either (global routes at -186.1 to -253.4 ps).
   P14 (71e7585) placed at -50.0 ps, 5 ps short of
@@ -269,8 +289,13 @@ Open (each miss stands in `signoff/pending`):
   placement); P17c's global route of that floorplan ends with 145 of
   overflow (M6 87, M7 35), and its five detailed passes left 892 markers
   (297 shorts, 295 end-of-line keep-outs; 156 in the west strip, 184 in the
-  east). The outline is 2.73 times as wide as tall.
-- The top's static drop reads 1.988% on VDD and 2.336% on VSS on P14
+  east). P20's, with the tree at a 30% transition margin, ends with 727
+  (M7 336, M6 258), at the same places but heavier in half B, and its five
+  passes left 3,928 markers, 2,433 of them on M6 and M7 and 600 on V6.
+  The outline is 2.73 times as wide as tall.
+- The top's static drop reads 2.874% on VDD (west strip) and 2.970% on VSS
+  (half A's corridor) on P20 (`lds_p20`; P17c: 2.645% and 2.688%), and
+  read 1.988% on VDD and 2.336% on VSS on P14
   (`lds_p14`; P7: 2.005% and 2.069%) against 2%, down from 5.84% and 4.87% on P6: the slices are fed
   at their column centres and M9 runs every 16.2 um. The worst cells now sit
   in the corridor between the slice rows, where the rails reach the M5 straps
@@ -290,15 +315,20 @@ Open (each miss stands in `signoff/pending`):
   transitions at a 30% margin (placement P18), but hold repair on the global
   route cannot use the resizer (one pass would take about 90 minutes, each
   change rerouting over the whole grid), and the batched repair at the pins
-  ended OpenROAD with a floating-point exception on P18. `signoff/lds_b0.toml`
-  has not been run.
+  ended OpenROAD with a floating-point exception on P18. P20 still ends with
+  hold missed by 65.5 ps at 1,706 endpoints and 1,914 pins over 150 ps, so
+  `make top-b0` was not run on it. `signoff/lds_b0.toml` has not been run.
 - Two mutant survivors of the top's draw at 71e7585 (28 and 99) change
   nothing the specification defines, but the tool's proof does not settle
   them.
-- The slice's B0 layout passes sign-off with a thin setup margin that varies
-  between builds of the same flow on different machines: +8.7 ps
-  (`lds_slice_b0_rec`), +1.1 ps (`lds_slice_b0_s12`) and +3.5 ps
-  (`lds_slice_b0_s13`).
+- The slice's B0 layout varies between builds of the same flow on
+  different machines. Its setup margin was +8.7 ps (`lds_slice_b0_rec`),
+  +1.1 ps (`lds_slice_b0_s12`) and +3.5 ps (`lds_slice_b0_s13`), and on
+  this machine's build -15.8 ps before the Vt stage's new setup swaps and
+  +3.8 ps after them (`lds_slice_b0_s14`). On that build 5 pins of one net,
+  lengthened by the ECO's re-route of every net, stay up to 2.0 ps over
+  110 ps, so `lds_slice_b0_s14` gave SIGNOFF FAIL. A wider repair margin in
+  the ECO (20%) added 845 cells, over the allowance of 499.
 - The claim-tie check bounds the near core's wait at 24 cycles where the RTL
   gives 12; by the mutant's trace a tie that legitimately favoured the far core
   would give about 23, a case the traffic never produced, so the bound has
@@ -359,12 +389,19 @@ with that of 3cf3583, eight threads on cores 0 to 7, on the slice of
 steps with `TREE_SLEW_MARGIN=30` (four threads, cores 8 to 11) and through
 the global route twice (seven threads, cores 8 to 14); P19 is P17's
 stitched database through the tree stage with `CTS_BUF_DISTANCE=60` and the
-global route, seven threads on cores 8 to 14. Earlier
-figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
+global route, seven threads on cores 8 to 14. P20 is the top at caf8854
+from an empty build folder on a fourth machine: synthesis at caf8854 (eight
+threads, cores 8 to 14), then `make -C flow/lds gds` with the flow of
+49fce3b, eight threads on cores 0 to 7, on the slice rebuilt there at
+255d2e0 (`lds_slice_s14`); its sign-off run is `lds_p20` at ded4f43, on cores 0 to 13 with `-j 12`, and
+`scripts/cell_mix.tcl` and `scripts/scan_shift.sh lds` ran on its
+databases. The slice's B0 figures of this machine come from `make
+slice-b0` at 3be7195 (eight threads, cores 8 to 14) and `lds_slice_b0_s14`.
+Earlier figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
 and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at
 e9fe132, and the same run at 849991c, 3483386, 139bcdc, 7b20f24 and 71e7585
 gave the same figures; the top's mutant and coverage figures come from
 `--only coverage,mutants` at 71e7585 (`mutants_lds_s12`), and `.ci/run` on a
 clean clone with an empty HOME passed all 18 steps at ef485e5, at 4719963,
-at b99949b and at f13fc5b.
+at b99949b, at f13fc5b and at ded4f43.

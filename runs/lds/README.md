@@ -1397,6 +1397,98 @@ The clock slew check is worse than P14's because the global route's clock
 sizing is now off (b99949b), and the drop's worst cell moved into the west
 strip with the new route.
 
+## Run P20: the top at the RTL of caf8854 from an empty build folder
+
+The machine was replaced again, with an empty build folder. The RTL changed
+at caf8854: after a register reset the mode control goes on loading the
+requested mode from the applied mode until `rst_n` has been seen high, so
+that a `reg_rst_n` released before `clk` runs cannot leave the block in
+paired mode (LDS interface, Resets). That adds five `reg_clk` flops (two
+synchronizer stages for `rst_n`, a two-bit count and the loaded flag) and a
+synchronizer into `clk`, in the spine. P20 is the top from synthesis, eight
+threads on cores 0 to 7, on the slice rebuilt at the same time
+(`lds_slice_s14`):
+
+    make -C flow/lds synth CPUS=8-14 THREADS=8
+    make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice CPUS=0-7 THREADS=8
+
+On this machine synthesis gave the front end 4,251 um2 of cells, which the
+floorplan turned into strips of 43.686 um and a die of 545.400 um, off the
+outline fixed at RTL freeze. The first start was stopped in placement, and
+the strips are now held at 43.578 um (`STRIP_WIDTH`, 49fce3b), which the
+front end fills to 50.1% of its rows. The die is 545.184 x 199.800 um again.
+The flow is that of 49fce3b throughout, with the tree's transition margin of
+30% (the flow's default since 2deb9cb), so the tree is built as P18's was,
+not as P17c's.
+
+| Stage | P20 | P17c (P17, P17b) |
+|---|---|---|
+| Placement | 623 s; setup -11.9 ps, TNS -362.0 ps over 108 endpoints; hold met | -16.2 ps, TNS -219.8 ps (114) |
+| Scan | 15 `clk` chains of 12,863 flops, one `reg_clk` chain of 18 (13 before the RTL change) | 12,861 and 13 |
+| Tree stage | 1,849 s; 2,419 leaf buffers in six passes; -285.9 ps before repair, -87.6 ps after setup repair, 12,433 delay cells at pins plus 514 by the resizer and 1,181 after legalization; ends at -87.8 ps, hold -2.8 / -13.4 ps, 225 electrical violations | -105.8 ps, hold met |
+| Clock after the tree, slow | top registers' mean 650.8 ps; slices 639.7 to 664.1 ps | 700.2 ps mean |
+| Global route | 1,625 s; overflow 727 (M7 336, M6 258, M4 55, M5 42, M2 36); setup -181.1 ps (`u_xbar_ab/far_hit[5]` into `u_slice_b0`, then `rst_n` into the far crossbar's clock-gate enable and into `u_fe_a`), TNS -64,826 ps; hold -41.0 / -48.6 ps; 1,092 electrical violations | overflow 145; -135.3 ps; hold -74.7 / -69.8 ps |
+| Clock on the global route, slow | top registers' mean 710.8 ps (+60 ps on the tree's estimate); half A's slices 682.1 to 703.1 ps, half B's 735.0 to 781.6 ps | half A late |
+
+![P20 global route congestion](lds_p20_grt_congestion.png)
+
+The overflow lies where it did on P14 and P17c, in the corridor at the bus
+edges of the inner columns, heavier in half B, whose slices the routed
+clock reaches late. As on P18 (the same tree settings), half B comes late;
+on P17c, half A did.
+
+| Stage | P20 | P17c |
+|---|---|---|
+| Detailed route | 4,043 s, 14.2 GB; passes left 50,613, 17,197, 15,477, 4,636 and 3,928 markers | 3,096 s; 892 after five passes |
+| Markers | 1,539 shorts (948 on M7, 277 on M6, 110 on V6), 1,080 end-of-line keep-outs, 544 cut spacings (490 on V6), 453 metal spacings, 312 end-of-line spacings; by layer M7 1,649, M6 784, V6 600, M5 325 | 297 shorts, 295 end-of-line keep-outs; M7 229 |
+| Fill, final, GDS | 143 s, 430 s (extraction 172 s), 25 s | 110 s, final and GDS |
+| Final, extracted | setup -241.9 ps (`u_xbar_ab/far_hit[5]` into `u_slice_b0`: launched at 741.3 ps, 735 ps through 18 repeaters on its route); hold -60.7 / -65.5 ps; 1,914 electrical violations | -166.4 ps; hold -121.7 / -94.7 ps; 6,762 |
+| Clock, slow corner | top registers 84.1 to 823.5 ps, mean 717.4 ps; half A's slices 696.1 to 716.1 ps, half B's 737.0 to 798.9 ps | mean 714.6 ps; half A 811.2 to 840.9, half B 716.1 to 745.2 ps |
+
+![P20 routed](lds_p20_routed.png)
+
+The tree's transition margin shows on the routes: 1,914 pins over the limit
+against P17c's 6,762, and hold is 61 ps short against 122 ps. Setup is worse,
+on the far crossbar's `far_hit` paths into half B's outer slices and on
+`rst_n` into the far crossbar's clock-gate enable and the front ends, and the
+detailed route left four times P17c's markers, mostly on M6 and M7 where
+the global route overflowed. The final stage's shift timing warned 42 times
+that a SPEF net is not in the design (STA-1650), as on P17c (56); not traced.
+
+### P20's sign-off
+
+`signoff run signoff/lds.toml -j 12 --record --out build/signoff/lds_p20`
+(cores 0 to 13, 3,232 s) gave SIGNOFF OPEN with 22 checks passed; its
+figures are now the top's rows of `runs/signoff.csv`. Passed: lock, size,
+structure, design, bench (16 of 16, the `power_up` run among them),
+coverage, placement, crossings (7 of 7, the two new synchronizers among
+them), equivalence, grid, gate simulation (24 of 24), RTL comparison,
+mutants, macros, power (406.8 mW), parasitics, corners, constrained,
+exceptions, SDC, levels and goals. Open in `signoff/pending`:
+
+| Check | P20 | P17c |
+|---|---|---|
+| slack | setup -241.9 ps at SS (`u_xbar_ab/far_hit[5]` into `u_slice_b0`, 1,379 of 30,336 endpoints), -11.0 ps at TT; output setup -107.0 ps (`scan_out[22]`); hold -60.7 ps at SS, -54.1 ps at TT, -65.5 ps at FF (1,706 endpoints) | -166.4 ps; -97.0 ps; -121.7 / -104.3 / -94.7 ps (4,917) |
+| electrical | 1,914 pins over 150 ps at SS (921 TT, 648 FF), worst 962.4 ps (`u_fe_a` beat buffer data gates) | 6,762, worst 714.7 ps |
+| clocks | port-register skew 101.6 ps at SS (16 of 1,576 over); clock slew 109.7 ps at TT on 486 of 12,881 pins | 102.4 ps (300 over); 123.0 ps on 611 |
+| ir | VDD 2.874% (west strip), VSS 2.970% (half A's corridor) against 2% | 2.645%, 2.688% |
+| drc | 639 errors in 13 of 16 deck rules (294 V6.S.1-2-3, 150 M7.S.2) | 139 in 11 of 14 |
+| lvs | 269 shorts | 135 |
+| routing | 3,934 violations in 32 of 36 rule items (490 cut spacings on V6) | 893 in 31 of 35 |
+
+Own checks on the same databases: `scripts/cell_mix.tcl` on the final
+database gives SLVT 7.64% of 95,697 cells and hold cells 7.01% of cell area
+(13,945), both within their limits; `scripts/scan_shift.sh lds` on the
+stitched database shifts all 32 chains (489 s). `scripts/flat_timing.sh` was
+not run on P20.
+
+P20 is the layout of record because it is the only one at the current RTL.
+Against P17c it trades setup and routing for transitions and hold. The
+global route's overflow (727 against 145) is the first cause to take up: it
+comes with the tree built at the 30% transition margin (P18 had the same
+tree settings and ended its global route at -253.4 ps), and the next runs
+should judge the tree's margin and the clock routing at the global route.
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
