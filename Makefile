@@ -9,7 +9,7 @@ OPENROAD_CHECK = openroad -no_init -exit
 .PHONY: help ci bench mutants xcheck model place slice slice-b0 b0-allowance top check-floorplan signoff clean \
         ci-slice-place ci-slice-early ci-top-views ci-top-synth ci-top-early ci-bench ci-slice-mutants ci-top-mutants ci-bank-tb \
         ci-xcheck ci-xcheck-fault ci-top-pdn ci-check-floorplan ci-check-floorplan-fault \
-        ci-coverage ci-cell-mix ci-cell-mix-fault ci-scan-shift scan-shift scan-shift-fault scan-shift-top cell-mix flat-timing
+        ci-coverage ci-cell-mix ci-cell-mix-fault ci-scan-shift ci-metal-space-fault metal-space metal-space-fault clock-slew clock-slew-fault scan-shift scan-shift-fault scan-shift-top cell-mix flat-timing
 
 help:
 	@echo "make ci               checks of every landing (.ci/run calls this)"
@@ -24,6 +24,8 @@ help:
 	@echo "make scan-shift       shift simulation through every chain of the stitched slice"
 	@echo "make cell-mix         SLVT share and hold-buffer area of the routed slice"
 	@echo "make flat-timing      flat timing of the top with the slices' netlists and SPEF"
+	@echo "make metal-space      M1 to M3 gaps under 18 nm in every GDS, and the check on bad and good inputs"
+	@echo "make clock-slew       clock-path slew against the SDC's limit on every routed level, and the check on a bad input"
 	@echo "make signoff          every level from a clean build to GDS, then signoff and the own checks"
 
 # Testbench, mutants and the four-state check
@@ -67,6 +69,37 @@ cell-mix:
 	CELL_MIX_DB=build/lds_slice/final.odb $(OPENROAD_CHECK) scripts/cell_mix.tcl
 	CELL_MIX_DB=build/lds_slice/final.odb bash scripts/cell_mix_fault.sh
 
+# Gaps under the kit's 18 nm on M1 to M3 in each level's GDS, measured whatever the lengths of the edges
+metal-space:
+	status=0; \
+	for level in lds_slice lds_slice_b0 lds; do \
+	  top=$${level%_b0}; \
+	  bash scripts/metal_space.sh build/$$level/final.gds $$top build/metal_space/$$level 8 || status=1; \
+	done; \
+	bash scripts/metal_space_fault.sh || status=1; \
+	exit $$status
+
+metal-space-fault:
+	bash scripts/metal_space_fault.sh
+
+# Clock-path slew at the slow corner against the SDC's limit, on each routed level
+SRAM_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+clock-slew:
+	status=0; \
+	for level in lds_slice lds_slice_b0; do \
+	  CLOCK_SLEW_DB=build/$$level/final.odb CLOCK_SLEW_SPEF=build/$$level/final_slow.spef \
+	    CLOCK_SLEW_SDC=constraints/lds_slice_func.sdc CLOCK_SLEW_LIBS=$(SRAM_LIB) \
+	    $(OPENROAD_CHECK) scripts/clock_slew.tcl | grep -E '^(clock_slew|PASS|FAIL)' || status=1; \
+	done; \
+	CLOCK_SLEW_DB=build/lds/final.odb CLOCK_SLEW_SPEF=build/lds/final_slow.spef CLOCK_SLEW_SDC=constraints/lds_func.sdc \
+	  CLOCK_SLEW_LIBS="$(SRAM_LIB) build/lds_slice/lds_slice_slow.lib" \
+	  $(OPENROAD_CHECK) scripts/clock_slew.tcl | grep -E '^(clock_slew|PASS|FAIL)' || status=1; \
+	bash scripts/clock_slew_fault.sh build/lds_slice/final.odb build/lds_slice/final_slow.spef || status=1; \
+	exit $$status
+
+clock-slew-fault:
+	bash scripts/clock_slew_fault.sh build/lds_slice/final.odb build/lds_slice/final_slow.spef
+
 # Flat timing of the top with each slice's netlist and SPEF, every mode and corner
 flat-timing:
 	FLAT_TOP_SPEF=build/lds/final_@corner.spef bash scripts/flat_timing.sh
@@ -100,7 +133,7 @@ signoff:
 	$(SIGNOFF) run signoff/lds_b0.toml --out build/signoff/lds_b0
 	bash scripts/xcheck.sh
 	$(MAKE) check-floorplan
-	$(MAKE) scan-shift scan-shift-top cell-mix flat-timing
+	$(MAKE) scan-shift scan-shift-top cell-mix flat-timing metal-space clock-slew
 
 # CI steps: the slice on cores 0-7, the top's synthesis on 8-11, the benches on 12-14.
 # Thread counts are fixed, so that placement repeats exactly.
@@ -135,6 +168,9 @@ ci-slice-mutants:
 ci-top-mutants:
 	taskset -c 8-11 $(SIGNOFF) run signoff/lds.toml -j 4 --only mutants --out build/signoff/mutants_lds
 
+ci-metal-space-fault:
+	taskset -c 12-14 bash scripts/metal_space_fault.sh
+
 ci-bank-tb:
 	taskset -c 12-14 bash scripts/bank_tb.sh
 
@@ -164,4 +200,4 @@ ci-scan-shift:
 
 clean:
 	rm -rf build/lds_slice build/lds_slice_b0 build/lds build/signoff build/ci build/xcheck build/xcheck_fault build/top_views \
-	  build/scan_shift build/scan_shift_fault build/cell_mix_fault build/flat_timing build/flat_timing_fault build/eco_allowance_fault
+	  build/scan_shift build/scan_shift_fault build/cell_mix_fault build/metal_space build/metal_space_fault build/clock_slew_fault build/flat_timing build/flat_timing_fault build/eco_allowance_fault

@@ -450,7 +450,11 @@ pins and on to the edge strips. The top's own flops in the strips and the spine
 are balanced against the slices' insertion delay, so that a slice's flops and
 the top's flops see the same edge. Inside a slice, the SRAM clock pins are
 hung on the register tree and not on a tree of their own, so that the SRAMs and
-the flops that feed them share the same branches.
+the flops that feed them share the same branches. Each SRAM's clock pin takes
+25 fF and is driven by a BUFx12f at the end of a chain of three buffers, and
+the slice's ``clk`` pin by a BUFx8 beside it, so that no clock pin of the slice
+is slower than the 60 ps that the constraints allow on clock paths at the slow
+corner.
 
 ``reg_clk`` drives a small local tree in the mode control. Every clock gate is
 an ``lds_clock_gate``, which wraps the kit's ``ICGx1`` with ``scan_en`` on its

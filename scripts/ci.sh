@@ -53,7 +53,7 @@ settle() {
 # The slice flow on cores 0-7, the top's synthesis on 8-11, the benches on 12-14
 chain slice ci-slice-place ci-slice-early ci-top-views
 chain top ci-top-synth ci-top-early
-chain bench ci-bench ci-coverage ci-slice-mutants ci-xcheck ci-xcheck-fault ci-bank-tb
+chain bench ci-bench ci-coverage ci-slice-mutants ci-xcheck ci-xcheck-fault ci-bank-tb ci-metal-space-fault
 settle top
 
 # The top's mutation run, the longest step, takes the synthesis cores

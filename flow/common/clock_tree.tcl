@@ -95,3 +95,50 @@ proc hang_macro_clocks {detached gate_master gate_pin buffer_masters} {
     }
     return $buffers
 }
+
+# Put a buffer of the given master at a clock port, inside the core beside the port's pin, and move every
+# load of the port's net onto the buffer's output. The port's net then carries only the pin, a short wire
+# and the buffer's input, whatever the tree's root buffers weigh and wherever they stand. Returns the
+# buffer, which the caller legalizes.
+proc buffer_clock_port {port_name master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "clock: no buffer cell $master_name"
+    }
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "clock: no connected port $port_name"
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+        error "clock: port $port_name drives nothing"
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+        error "clock: port $port_name has no placed pin"
+    }
+
+    # Stand the buffer on the core's edge nearest the pin, its input towards the pin
+    set core [$block getCoreArea]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+
+    set buffer [odb::dbInst_create $block $master ${port_name}_port_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${port_name}_port]
+    $out setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    puts "clock: port $port_name buffered by $master_name at ([format %.3f [expr {double($x) / [$block getDbUnitsPerMicron]}]],\
+        [format %.3f [expr {double($y) / [$block getDbUnitsPerMicron]}]]), [llength $loads] loads moved to [$out getName]"
+    return $buffer
+}

@@ -33,11 +33,19 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 step_time clock_tree_synthesis
 
 # Hang the SRAMs on the register tree
-# Each SRAM takes a BUFx2 and a BUFx4 from the net that clocks its bank's gates. The BUFx2 clocks the SRAM
-# later than a BUFx4 alone, which gives that time to the write data into the SRAM (15 levels from
-# far_bank_q) and takes it from the read paths out of it, which had about 20 ps to spare. A BUFx2 alone
-# on the SRAM's clock pin breaks the 150 ps slew limit at the slow corner.
-hang_macro_clocks $sram_clocks ICGx1_ASAP7_75t_L CLK {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Each SRAM takes two BUFx2 and a BUFx12f from the net that clocks its bank's gates. The BUFx2 pair clocks
+# the SRAM later than one strong buffer alone, which gives that time to the write data into the SRAM
+# (15 levels from far_bank_q) and takes it from the read paths out of it. The SRAM's clock pin takes
+# 25 fF: the last buffer must hold its slew under the SDC's 60 ps limit on clock paths at the slow corner,
+# which a BUFx4 misses (about 85 ps) and a BUFx12f meets (about 35 ps in the Liberty table). The second
+# BUFx2 gives back the delay that the stronger last buffer takes away.
+hang_macro_clocks $sram_clocks ICGx1_ASAP7_75t_L CLK {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Buffer the clock port
+# The SDC drives every input from a BUFx2. On the port's own net that BUFx2 met the tree's two root
+# buffers 35 um away, and their net's slew (72 ps at the slow corner) broke the SDC's 60 ps limit on clock
+# paths. A BUFx8 at the pin leaves the port's net a few microns long and drives the root buffers itself.
+buffer_clock_port clk BUFx8_ASAP7_75t_L
 detailed_placement
 check_legal
 step_time sram_clocks
