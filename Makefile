@@ -87,13 +87,20 @@ SRAM_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 clock-slew:
 	status=0; \
 	for level in lds_slice lds_slice_b0; do \
-	  CLOCK_SLEW_DB=build/$$level/final.odb CLOCK_SLEW_SPEF=build/$$level/final_slow.spef \
-	    CLOCK_SLEW_SDC=constraints/lds_slice_func.sdc CLOCK_SLEW_LIBS=$(SRAM_LIB) \
+	  stepping=$$([ $$level = lds_slice_b0 ] && echo B0 || echo A0); \
+	  for mode in func shift; do \
+	    echo "clock_slew: $$level, $$mode"; \
+	    STEPPING=$$stepping CLOCK_SLEW_DB=build/$$level/final.odb CLOCK_SLEW_SPEF=build/$$level/final_slow.spef \
+	      CLOCK_SLEW_SDC=constraints/lds_slice_$$mode.sdc CLOCK_SLEW_LIBS=$(SRAM_LIB) \
+	      $(OPENROAD_CHECK) scripts/clock_slew.tcl | grep -E '^(clock_slew|PASS|FAIL)' || status=1; \
+	  done; \
+	done; \
+	for mode in func shift; do \
+	  echo "clock_slew: lds, $$mode"; \
+	  CLOCK_SLEW_DB=build/lds/final.odb CLOCK_SLEW_SPEF=build/lds/final_slow.spef CLOCK_SLEW_SDC=constraints/lds_$$mode.sdc \
+	    CLOCK_SLEW_LIBS="$(SRAM_LIB) build/lds_slice/lds_slice_slow.lib" \
 	    $(OPENROAD_CHECK) scripts/clock_slew.tcl | grep -E '^(clock_slew|PASS|FAIL)' || status=1; \
 	done; \
-	CLOCK_SLEW_DB=build/lds/final.odb CLOCK_SLEW_SPEF=build/lds/final_slow.spef CLOCK_SLEW_SDC=constraints/lds_func.sdc \
-	  CLOCK_SLEW_LIBS="$(SRAM_LIB) build/lds_slice/lds_slice_slow.lib" \
-	  $(OPENROAD_CHECK) scripts/clock_slew.tcl | grep -E '^(clock_slew|PASS|FAIL)' || status=1; \
 	bash scripts/clock_slew_fault.sh build/lds_slice/final.odb build/lds_slice/final_slow.spef || status=1; \
 	exit $$status
 

@@ -23,32 +23,32 @@ lds_slice,bench_far_latency,9
 lds_slice,bench_near_latency,9
 lds_slice,bench_wave_beats,6
 lds_slice,bench_wave_cycles,6
-lds_slice,cell_area_um2,2192.47
+lds_slice,cell_area_um2,2191.53
 lds_slice,core_area_um2,8843.64
 lds_slice,die_area_um2,9254.68
 lds_slice,excepted_endpoints,0
 lds_slice,exceptions,2
-lds_slice,hold_slack_ns,0.013629
+lds_slice,hold_slack_ns,0.012469
 lds_slice,period_ns,0.909
-lds_slice,power_mw,44.9761
-lds_slice,setup_slack_ns,0.013756
+lds_slice,power_mw,45.0298
+lds_slice,setup_slack_ns,0.010376
 lds_slice,synth_cells,13131
 lds_slice,timed_endpoints,8998
-lds_slice,wire_length_um,127507
+lds_slice,wire_length_um,127681
 lds_slice_b0,bench_cycles,3350
 lds_slice_b0,bench_far_latency,9
 lds_slice_b0,bench_near_latency,9
 lds_slice_b0,bench_wave_beats,6
 lds_slice_b0,bench_wave_cycles,6
-lds_slice_b0,cell_area_um2,2236.48
+lds_slice_b0,cell_area_um2,2234.94
 lds_slice_b0,core_area_um2,8843.64
 lds_slice_b0,die_area_um2,9254.68
 lds_slice_b0,excepted_endpoints,0
 lds_slice_b0,exceptions,2
-lds_slice_b0,hold_slack_ns,0.005124
+lds_slice_b0,hold_slack_ns,0.004866
 lds_slice_b0,period_ns,0.909
-lds_slice_b0,power_mw,45.0203
-lds_slice_b0,setup_slack_ns,0.003808
-lds_slice_b0,synth_cells,16647
+lds_slice_b0,power_mw,45.0754
+lds_slice_b0,setup_slack_ns,0.009464
+lds_slice_b0,synth_cells,16622
 lds_slice_b0,timed_endpoints,8998
-lds_slice_b0,wire_length_um,127728
+lds_slice_b0,wire_length_um,127803

@@ -10,16 +10,18 @@ seam. The data sit in 64 `fakeram7_256x32` SRAMs, eight to a slice.
 
 ![Routed bank slice](runs/lds_slice/lds_slice_routed.png)
 
-The design is not signed off. The slice is signed off (SIGNOFF PASS):
-rebuilt from an empty build folder on this machine by the committed flow,
-its sign-off run `lds_slice_s14` passed with setup +13.8 ps and hold
-+13.6 ps. Its B0 stepping, the hold and transition ECO on that routed
-database (`make slice-b0`: 450 cells added and 27 resized or Vt-swapped,
-2.86%, no cell moved over 0.81 um), gave SIGNOFF FAIL as
-`lds_slice_b0_s14`: setup +3.8 ps and hold +5.1 ps at B0's 10 ps
-uncertainty, but 5 pins of one net 0.8 to 2.0 ps over B0's 110 ps. The
-same flow passed on the previous machine's build (`lds_slice_b0_s13`).
-Both runs' figures stand in `runs/signoff.csv`.
+The design is not signed off. The slice and its B0 stepping are signed off
+(SIGNOFF PASS): rebuilt from an empty build folder on this machine by the
+committed flow at d07892c, whose SRAM and port clock buffers keep every
+clock pin of the slice within the SDC's 60 ps clock-path limit (worst
+44.8 ps at SS by `scripts/clock_slew.tcl`; before, 19 pins up to 84.8 ps,
+which neither the flow's report nor sign-off showed), its sign-off run
+`lds_slice_s16` passed with setup +10.4 ps and hold +12.5 ps. Its B0
+stepping, the hold and transition ECO on that routed database (`make
+slice-b0`: 454 cells added and 19 resized or Vt-swapped, 2.84%, no cell
+moved over 0.65 um), passed as `lds_slice_b0_s16` with setup +9.5 ps, hold
++4.9 ps at B0's 10 ps uncertainty and no pin over B0's 110 ps. Both runs'
+figures stand in `runs/signoff.csv`.
 
 The RTL was frozen at 71e7585 and changed once since, at caf8854, to mend
 the mode after power-up: released before `clk` runs, `reg_rst_n` could
@@ -62,7 +64,8 @@ the runs that made them.
 
 The checks need the machine's `signoff` command, which is the project's
 sign-off, together with OpenROAD-flow-scripts and its ASAP7 platform
-(`/opt/orfs/flow`), OpenROAD, Yosys, OpenSTA, Verilator and Icarus Verilog.
+(`/opt/orfs/flow`), OpenROAD, Yosys, OpenSTA, Verilator, Icarus Verilog and
+KLayout (with its Python module in `python3`, for the metal spacing check).
 `make model` needs rumur (Debian package `rumur`) and gcc.
 
 ## Test command
@@ -82,7 +85,10 @@ steps side by side on fixed cores and prints a summary line:
   `scripts/check_floorplan.tcl` on both levels (and its planted fault),
 - the SLVT share and hold-buffer check (`scripts/cell_mix.tcl`, and its
   planted fault) and the scan shift simulation (`scripts/scan_shift.sh`) on
-  the stitched slice.
+  the stitched slice,
+- the metal spacing check (`scripts/metal_space.sh`) on the test layouts
+  of `tests/cases/metal_space_cases.py`: a 14 nm gap on each of M1, M2 and
+  M3 found at its place, and the same shapes at 18 nm passing.
 
 ## Make targets
 
@@ -103,6 +109,8 @@ steps side by side on fixed cores and prints a summary line:
 | `make scan-shift-top` | Shift simulation through the top's 32 chains, the slices' chains included |
 | `make cell-mix` | SLVT share and hold-buffer area of the routed slice, and the planted fault |
 | `make flat-timing` | Flat timing of the routed top with its own and each slice's netlist and SPEF, every mode and corner |
+| `make metal-space` | Gaps under the kit's 18 nm on M1, M2 and M3 in the slice's, the B0 slice's and the top's GDS, measured with the euclidean metric whatever the lengths of the facing edges (`scripts/metal_space.drc`), and the check on its test layouts |
+| `make clock-slew` | Slew of every pin and port on the clock nets at SS on the routed SPEF against the SDC's `set_max_transition -clock_path` (60 ps), which `report_check_types` does not report, on both slices and the top in both modes, and the check on a slice whose SRAM clock buffers are swapped back to BUFx4 |
 | `make signoff` | Both levels from a clean build, both B0 steppings, `signoff run` on each, and the own checks |
 
 ## Targets and results
@@ -112,18 +120,20 @@ Figures come from the runs named beside them. A run named by a folder is a
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +13.8 ps; +17.4 ps and +10.5 ps on earlier builds of the same flow | `lds_slice_s14` (SIGNOFF PASS, recorded), layout built at 255d2e0; `lds_slice_s13`, `lds_slice_rec` |
-| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +13.6 ps; +14.1 ps and +11.9 ps on the earlier builds | `lds_slice_s14`; `lds_slice_s13`, `lds_slice_rec` |
-| Setup at SS, slice, B0 | 909 ps, slack 0 | +3.8 ps after three Vt swaps for setup (-15.8 ps before them); +3.5, +1.1 and +8.7 ps on earlier builds | `lds_slice_b0_s14` (SIGNOFF FAIL on transitions, recorded), ECO at 3be7195; `lds_slice_b0_s13`, `lds_slice_b0_s12`, `lds_slice_b0_rec` |
-| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +5.1 ps | `lds_slice_b0_s14` |
-| Transition, slice, B0 | 110 ps | missed: 5 pins of one net at 110.8 to 112.0 ps at SS (no pin over on the previous build, worst 108.2 ps) | `lds_slice_b0_s14`; `lds_slice_b0_s13` |
-| Static drop, slice share, B0 | 1% per rail | 0.633% | `lds_slice_b0_s14` |
-| B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 450 added, 27 resized or swapped (2.86%), largest move 0.810 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0_s14` |
+| Clock, slice, setup at SS with OCV | 909 ps, slack 0 | +10.4 ps with the SRAM and port clock buffers of d07892c; +6.3 ps on the first build of that flow; +13.8, +17.4 and +10.5 ps on earlier builds without them | `lds_slice_s16` (SIGNOFF PASS, recorded); `lds_slice_s15`; `lds_slice_s14`, `lds_slice_s13`, `lds_slice_rec` |
+| Hold at FF, slice, both modes | 0 with 5 ps uncertainty | +12.5 ps; +13.1, +13.6, +14.1 and +11.9 ps on the earlier builds | `lds_slice_s16`; `lds_slice_s15`, `lds_slice_s14`, `lds_slice_s13`, `lds_slice_rec` |
+| Setup at SS, slice, B0 | 909 ps, slack 0 | +9.5 ps, no setup swap needed; +3.8 ps after three Vt swaps for setup (-15.8 ps before them), +3.5, +1.1 and +8.7 ps on earlier builds | `lds_slice_b0_s16` (SIGNOFF PASS, recorded); `lds_slice_b0_s14`, `lds_slice_b0_s13`, `lds_slice_b0_s12`, `lds_slice_b0_rec` |
+| Hold at FF, slice, B0 | 0 with 10 ps uncertainty | +4.9 ps; +5.1 ps on the earlier build | `lds_slice_b0_s16`; `lds_slice_b0_s14` |
+| Transition, slice, B0 | 110 ps | no pin over (one driver swapped to SLVT by the ECO's Vt stage); the earlier build missed it with 5 pins of one net at 110.8 to 112.0 ps at SS | `lds_slice_b0_s16`; `lds_slice_b0_s14` |
+| Static drop, slice share, B0 | 1% per rail | 0.69% VDD, 0.71% VSS | `lds_slice_b0_s16` |
+| B0 changes, slice | at most 3% of cells added, resized or Vt-swapped, no cell moved over 2 um | 454 added, 19 resized or swapped (2.84%), largest move 0.648 um; [frozen] unchanged | `make b0-allowance`; `lds_slice_b0_s16` |
 | Clock, top, setup at SS | placed WNS no worse than -45 ps; 909 ps, slack 0, routed | P21 (caf8854, far crossbars in the spine, flow e4d1a60, eight threads): -80.7 ps placed (TNS -5,965.6 ps over 386 endpoints, target missed), -68.0 ps after the tree's repairs, -161.5 ps on the first global route, -263.3 ps after the hold repair and second route, -255.7 ps extracted, -283.3 ps at SS in sign-off (`a_req_valid` into `u_fe_a/in_mask[0]`, 2,005 endpoints, `lds_p21`); P20 (caf8854, empty build folder, eight threads): -11.9 ps placed (TNS -362.0 ps over 108 endpoints, target met), -87.8 ps after the tree's repairs, -181.1 ps on the global route, -241.9 ps extracted and at SS in sign-off (`u_xbar_ab/far_hit[5]` into `u_slice_b0`, 1,379 endpoints, `lds_p20`); P17c (71e7585): -166.4 ps in sign-off (`lds_p17c`); P14 (71e7585, empty build folder, eight threads): -50.0 ps placed (TNS -17,466.3 ps over 743 endpoints, the old beat register's `old_pending` into `old_bank`; -24.1 ps with the strips sized at 50%, placement P16, target met), -191.1 ps after the tree, -46.4 ps after setup repair, -116.1 ps after hold repair (`b_req_valid` into `u_fe_b/in_row`), -149.0 ps on the global route, -174.6 ps on its extracted routes in the flow's final stage after a detailed route capped at two passes, -222.2 ps at SS in sign-off (`b_req_valid` into `u_fe_b/in_row[28]`, 1,851 endpoints, `lds_p14`); P15 (P14's placement, tree balanced at its leaves, 9d28b33): -176.1 ps after the tree, -61.1 ps after setup and hold repair (`u_fe_b/old_pending[0]` into `old_bank`); P13 (71e7585, the old beat register off its gate, eight threads): -17.3 ps placed (TNS -1,135.0 ps over 200 endpoints, target met), -138.5 ps after the tree before repair, -13.0 ps after setup repair, -101.7 ps after hold repair (`b_req_addr[36]` into `u_fe_b/in_diff_word`); P11 (906b61e, one-hot banks in the front end, four threads): -45.1 ps placed (TNS -10,706.8 ps over 494 endpoints, `u_fe_b/stall_n[0]` into the old beat register through its load select), -208.9 ps after the tree before repair (`u_xbar_ab/far_hit[0]` into `u_slice_b0`, launched 100 ps after the slice's clock), setup repair stalled at -110.3 ps on `u_fe_b/old_onehot`; P10 (139bcdc, return merges in their corridors, 9da3deb): -95.8 ps placed (TNS -9,221.0 ps over 324 endpoints); P9 (139bcdc, flow 2414104): -13.5 ps placed (TNS -741.9 ps over 121 endpoints), -59.1 ps after the tree's setup repair and -135.5 ps after its hold repair, -156.7 ps on the global route (`u_fe_b/in_bank` into `old_pending`, behind a hold cell on the register's output); P7 (3483386): -197.2 ps placed (TNS -125,468.5 ps over 1,555 endpoints), -345.1 ps after the tree, -390.5 ps on the global routes, -399.2 ps in sign-off on its extracted routes (`rst_n` into `u_fe_b`'s input register, `lds_p7`); P8 (front end placing lanes before the input register): -189.4 ps placed; P6: -74.7 ps placed (TNS -32,887.5 ps over 1,079 endpoints), -201.4 ps after the tree and hold repair, -391.2 ps on the global routes, -411.0 ps extracted after detailed routing (`u_slice_b1/idle` into `u_fe_a/ready_q`, 478 um; then the far crossbars' `far_hit` across the spine, -341.3 ps); earlier: -59.9 ps after the placement's setup repair (TNS -5,321.9 ps over 363 endpoints); -125.0 ps on P4 (RTL 506c5ce, `rst_n` port to port, since mended by a reset branch of its own, not yet placed); -92.3 ps with the registered clock-gate enables (9d0a602, old beat's fields at -81.5 ps); after the tree -290.1 ps (P3) and -301.0 ps (P4), at clock-gate enables | runs P14, P15, P13, P11, P10, P9, P7, P8 and P6 (RTL 9d0a602, flow 682fdb9); top placement P3, b8ede6a, and P4, 004a780 (`runs/lds/README.md`); placement of the 9d0a602 RTL on the flow of 67538a9 |
 | Hold at FF, top | 0 | P21: +2.3 / -5.9 ps after the tree, -83.4 / -111.8 ps on the first global route, +7.6 / -4.0 ps after the hold repair on its SPEF and the second route, -6.7 ps at FF in sign-off (26 endpoints, `lds_p21`); P20: -2.8 / -13.4 ps after the tree, -41.0 / -48.6 ps on the global route, -60.7 ps at SS and -65.5 ps at FF in sign-off (1,706 endpoints, `lds_p20`); P17c: -121.7 / -94.7 ps (`lds_p17c`); P14: +10.1 ps (slow) and +5.8 ps (fast) after the tree's hold repair (13,509 delay cells at the registers' pins, then the resizer), -94.0 / -83.8 ps on the global route, -120.6 / -114.2 ps extracted in the flow's final stage, -114.2 ps at FF in sign-off (`u_fe_b/in_data` into the beat buffer, 1,759 endpoints, `lds_p14`); P15: +4.8 / +6.1 ps after the tree; P13: +10.4 ps (slow) and -13.4 ps (fast) after the tree's hold repair, `repair_design` and legalization (two beat buffer words of `u_fe_a`); on P9's tree, hold repair with the functional paths first: +9.6 ps, setup -147.0 ps against -169.0 ps in one pass; P9: +5.0 ps after the tree's hold repair, -108.0 ps on the global route (a beat buffer word clocked 216.7 ps after its launch, through its slot's gate); P7: +1.8 ps after the tree's hold repair, -78.8 ps on the global routes, -102.8 ps in sign-off at FF (`lds_p7`); P6: -36.2 ps after the tree's hold repair (scan links into SI), -122.4 ps on the global routes, -126.0 ps extracted (a scan link whose capture clock passes two long-wire buffers on a tree net); earlier: +2.7 ps placed (ideal clocks); after the tree and hold repair -34.7 ps (P3, BUFx2), -7.5 ps (P4) and +3.3 ps (P5b, delay cells); -262.2 ps on P3's global route, a balancing buffer's clock net at 205.7 ps; -120.3 ps on P4's with clock nets on M5 to M7 | runs P14, P15 and P13; runs P9, P7 and P6; top placements P3, P4 and P5 |
-| Static drop, slice share | 1% per rail | 0.63% (4.43 mV) | `lds_slice_rec` |
+| Static drop, slice share | 1% per rail | 0.79% VDD, 0.71% VSS (0.63% before the SRAM and port clock buffers of d07892c, `lds_slice_rec`) | `lds_slice_s16` |
 | Static drop, top share | 2% per rail | P21: 2.539% VDD, 2.798% VSS; P20: 2.874% VDD, 2.970% VSS (west strip and half A's corridor); P17c: 2.645% and 2.688%; P14: 1.988% VDD, 2.336% VSS, in the corridor east of the spine; P7: 2.005% and 2.069%; P6: 5.84% and 4.87% at the slices | `lds_p21`, `lds_p20`, `lds_p17c`, `lds_p14`, `lds_p7`, `lds_p6` |
 | Transition, slice | 150 ps | no pin over the limit (151.5 ps on 5 pins in `slice_m3`, before the 25% margin) | `lds_slice_rec` |
+| Clock-path transition, slice (the SDC's limit) | 60 ps at SS, both modes | worst 44.8 ps (A0) and 44.4 ps (B0), on a gated tree buffer's input; SRAM clock buffers' outputs at most 34.1 ps, `clk` port 12.3 ps. Before d07892c 19 pins were over, worst 84.8 ps at the SRAM clock buffers, and neither the flow's electrical report nor sign-off showed them | `scripts/clock_slew.tcl` on the final databases of `lds_slice_s16` and `lds_slice_b0_s16` (`make clock-slew`) |
+| Metal spacing, slice (the kit's 18 nm on M1 to M3, edges of any length) | no gap under 18 nm | none in the A0 or the B0 GDS | `scripts/metal_space.sh` on the GDS of `lds_slice_s16` and `lds_slice_b0_s16` (`make metal-space`) |
 | Near / far latency | 9 / 11 cycles | 9 / 9 | testbench `workload` at 6 lanes, e9fe132 |
 | Wave32 rate (`wave_cycles / wave_beats`) | at most 1.0 | 6 / 6 = 1.0 | testbench `workload`, e9fe132 |
 | Placed cells, whole block | nearest 178,000 over the `LANES` choices | about 193,200 at 6 lanes (234,100 at 8) | `runs/lanes.md` |

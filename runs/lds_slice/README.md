@@ -208,6 +208,64 @@ Both runs' figures now stand in `runs/signoff.csv`. B0's clock slew is
 19.3 ps and its port skew 23.5 ps; 0 DRC violations and mutants pass in
 both.
 
+## Clock pins within the SDC's clock-path limit (runs lds_slice_s15, lds_slice_s16 and lds_slice_b0_s16)
+
+The SDC limits clock paths to 60 ps (`set_max_transition -clock_path 60`).
+On the layouts before d07892c, 19 pins of the slice's clock network broke
+that limit at SS in both modes (worst 84.8 ps at an SRAM's clock buffer),
+which neither the flow's `report_check_types` nor sign-off's electrical
+check reported. The new check below found 18 of them:
+
+- the BUFx4 at the end of each SRAM's clock chain, driving the SRAM's 25 fF
+  clock pin, and that pin: 84 to 85 ps (8 + 8 pins, on the routed slice with
+  its SRAM buffers swapped back to BUFx4);
+- the inputs of the tree's two root buffers, 35 um from the `clk` pin, on
+  the net that the SDC's BUFx2 drives from the port: 71.9 and 70.8 ps (on
+  the first build with the new SRAM buffers, before the port buffer).
+
+The nineteenth was not identified; the check then read pins only, and now
+reads the clock nets' ports too.
+
+The flow now hangs each SRAM on BUFx2, BUFx2 and BUFx12f (the second BUFx2
+gives back the delay that the stronger last buffer takes away), and puts a
+BUFx8 beside the `clk` pin (`buffer_clock_port`), which drives the root
+buffers. `scripts/clock_slew.tcl`, a check of every pin and port on the
+clock nets at SS on the routed SPEF against the SDC's limit, measures this;
+`scripts/clock_slew_fault.sh` swaps the SRAM clock buffers back to BUFx4 on
+the routed slice and must see it fail (16 pins, worst 85.4 ps).
+
+The machine was new, with an empty build folder. `make slice` (cores 0 to
+7, eight threads) built the slice at d07892c's flow; its first build with
+the new buffers (`lds_slice_s15`: SIGNOFF PASS, setup +6.3 ps, hold
++13.1 ps) was then rebuilt from the floorplan by `make -C flow/lds_slice
+record` (its `images` target depends on the stage databases), at the same
+flow and thread count, and came out different: final setup +11.9 ps against
++8.7 ps in the flow. That second build is the slice of record, `lds_slice_s16`:
+
+| Run | Command | Verdict | Setup, SS | Hold, FF | Power | Drop |
+|---|---|---|---|---|---|---|
+| `lds_slice_s16` | `signoff run signoff/lds_slice.toml -j 7 --record --out build/signoff/lds_slice_s16` (cores 8 to 14) | SIGNOFF PASS, 27 checks passed | +10.4 ps | +12.5 ps | 45.03 mW | 0.79% VDD, 0.71% VSS |
+| `lds_slice_b0_s16` | `signoff run signoff/lds_slice_b0.toml -j 7 --record --out build/signoff/lds_slice_b0_s16` (cores 8 to 14) | SIGNOFF PASS, 28 checks passed | +9.5 ps | +4.9 ps (B0's 10 ps uncertainty) | 45.08 mW | 0.69% VDD, 0.71% VSS |
+
+Own checks on these layouts:
+
+```
+clock_slew: clkbuf_4_2_0_near_ret_gate.gclk/A 44.8 ps        (A0, func and shift; B0 44.4 ps)
+PASS clock_slew: worst 44.8 ps, limit 60 ps
+SRAM clock buffers' outputs at most 34.1 ps, SRAM clock pins 26.4 ps, clk port 12.3 ps,
+root buffers' inputs 27.4 and 22.1 ps
+PASS metal_space: no gap under 18 nm on M1 to M3               (A0 and B0 GDS)
+```
+
+`make slice-b0` on `lds_slice_s16` added 454 cells and resized 19 (2.84%,
+at most 498), largest move of an A0 cell 0.648 um; its Vt stage swapped one
+driver to SLVT for transitions and none for setup, and the flow's final
+timing read setup +9.5 ps, hold +4.9 ps and no pin over 110 ps. Its first
+sign-off run failed only because the pending row of the B0 transition miss
+(5 pins of one net on `lds_slice_b0_s14`) had nothing left to fail under;
+the row was removed and the run repeated under the same name. Both runs'
+figures stand in `runs/signoff.csv`.
+
 ## B0 stepping (runs lds_slice_b0 and lds_slice_b0_rec)
 
 B0 raises the hold uncertainty to 10 ps and tightens the data transition limit
