@@ -261,10 +261,11 @@ PASS metal_space: no gap under 18 nm on M1 to M3               (A0 and B0 GDS)
 at most 498), largest move of an A0 cell 0.648 um; its Vt stage swapped one
 driver to SLVT for transitions and none for setup, and the flow's final
 timing read setup +9.5 ps, hold +4.9 ps and no pin over 110 ps. Its first
-sign-off run failed only because the pending row of the B0 transition miss
-(5 pins of one net on `lds_slice_b0_s14`) had nothing left to fail under;
-the row was removed and the run repeated under the same name. Both runs'
-figures stand in `runs/signoff.csv`.
+sign-off run was stopped once its electrical check had failed, only because
+the pending row of the B0 transition miss (5 pins of one net on
+`lds_slice_b0_s14`) had nothing left to fail under; the row was removed and
+the run repeated under the same name. Both levels' figures in
+`runs/signoff.csv` are now those of `lds_slice_s16` and `lds_slice_b0_s16`.
 
 ## B0 stepping (runs lds_slice_b0 and lds_slice_b0_rec)
 
