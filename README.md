@@ -26,8 +26,11 @@ figures stand in `runs/signoff.csv`.
 The RTL was frozen at 71e7585 and changed once since, at caf8854, to mend
 the mode after power-up: released before `clk` runs, `reg_rst_n` could
 leave the block in paired mode (LDS interface, Resets). The top is not
-closed. Its routed layout of record is run P21, the top at that RTL on the
-flow of e4d1a60: the far crossbars' cells that global placement left in the
+closed. Its last signed-off layout is run P21, the top at that RTL on the
+flow of e4d1a60, on the slice before d07892c; run P22 is the same top flow
+on the slice of record (`lds_slice_s16`) and is what `make` now builds, but
+it has no sign-off run yet (below, Known issues, and `runs/lds/README.md`).
+In P21 the far crossbars' cells that global placement left in the
 front ends' strips are moved into the spine, and the global route's stage
 repairs hold on its own routes' parasitics and routes again. P21's tree
 stage ended at -68.0 ps (P20 -87.8 ps), its second global route at
@@ -344,6 +347,43 @@ Open (each miss stands in `signoff/pending`):
   would give about 23, a case the traffic never produced, so the bound has
   little margin.
 
+## Known issues
+
+Misses of the kit's rules or of the project's own limits that the sign-off
+command here does not show, each under the name it is known by. They are
+measured by the project's own checks (`make metal-space`, `make
+clock-slew`), each seen to fail on a bad input.
+
+- `lds: M1.S.1`, `lds: M2.S.1`, `lds: M3.S.1` (two edges of one layer closer
+  than the kit's 18 nm). `scripts/metal_space.sh` on run P22's GDS finds 62
+  gaps: 2 on M1, 12 on M2 and 48 on M3, 48 of them in the corridor between
+  the slice rows (y 93.96 to 105.84 um) and 14 in the east front end's strip
+  (x over 501.57 um), for example M1 at (530.811, 164.260) and (528.759,
+  165.339), M2 at (356.535, 94.113) and M3 at (324.538, 103.950) um. Sign-off's
+  DRC check runs its deck on a draw of windows (on the slice, 36 of 100)
+  and does not report these gaps; `scripts/metal_space.sh` reads the whole
+  die and counts a gap whatever the lengths of the edges that face it.
+  Every one of the 62 lies on a marker that
+  the detailed router left (59 metal spacing, 3 shorts, of its 3,462): they
+  are part of the unfinished route in the congested corridor and strip
+  (`lds:routing` and `top_route_overflow` in `signoff/pending`), not a
+  difference between the router's rules and the kit's. Run P21's GDS, on
+  which the same places were reported, was not kept on this machine. The
+  slice's GDS, A0 and B0, has no such gap.
+- `lds: clock-path slew` (the SDC's 60 ps at SS, both modes).
+  `scripts/clock_slew.tcl` on run P22's extracted routes finds 2,685 of
+  19,707 clock pins over, worst 495.0 ps at the inputs of the `clk_regs`
+  tree's leaf buffers (`clkbuf_leaf_35_clk_regs/A`); the flow does not yet
+  repair the clock nets on the routes (`lds:clocks` and `clock_top_slice` in
+  `signoff/pending` carry sign-off's own clock figures of P21).
+
+Closed here: `lds_slice:electrical:slew/func/SS` and
+`lds_slice:electrical:slew/shift/SS` (19 pins of the slice's clock network
+over the SDC's 60 ps, worst 84.8 ps at the SRAM clock buffers). The slice
+flow now drives each SRAM clock pin through a BUFx12f and the `clk` port
+through a BUFx8 (d07892c); on `lds_slice_s16` and `lds_slice_b0_s16` the
+worst clock pin reads 44.8 and 44.4 ps in both modes.
+
 ## Figures and commits
 
 The slice figures come from the layout that `make -C flow/lds_slice all`
@@ -412,7 +452,19 @@ grid placed and routed again by the flow of e4d1a60 (eight threads on cores
 0 to 7, its global route's repair taken up from its first route with
 `GRT_RESUME=1`); its sign-off run is `lds_p21` at e4d1a60, on cores 0 to 13
 with `-j 12`, and `scripts/cell_mix.tcl` and `scripts/scan_shift.sh lds`
-ran on its databases.
+ran on its databases. On a fifth machine with an empty build folder, the
+slice was built at d07892c (`make slice`, cores 0 to 7, eight threads) and
+signed off as `lds_slice_s15`, then rebuilt from its floorplan by `make -C
+flow/lds_slice record` (cores 8 to 14, eight threads) into the slice of
+record, signed off as `lds_slice_s16`, and its B0 stepping as
+`lds_slice_b0_s16` (`make slice-b0`, cores 8 to 14). Run P22 is the top at
+caf8854 from an empty build folder on that machine, `make -C flow/lds gds`
+with the top flow of e4d1a60 (unchanged since), eight threads on cores 0
+to 7. Its stages through the global route read the views of the first slice
+build and its detailed route, final stage and GDS those of `lds_slice_s16`;
+the LEF abstract of `lds_slice_s16` equals the one written from the first build's B0 stepping, whose pins and outline are frozen to that build's, and the timing views differ by the rebuild. Its
+own checks (`scripts/metal_space.sh`, `scripts/clock_slew.tcl`) ran on its
+GDS and final database; no sign-off run was made of it.
 Earlier figures come from placements P3 (RTL b8ede6a), P4 (RTL 506c5ce, flow 004a780)
 and P5 (RTL 9d0a602, flow 22bc2dc), recorded in the same file. The testbench
 figures come from `signoff run signoff/lds.toml --only lock,design,bench` at
@@ -420,4 +472,4 @@ e9fe132, and the same run at 849991c, 3483386, 139bcdc, 7b20f24 and 71e7585
 gave the same figures; the top's mutant and coverage figures come from
 `--only coverage,mutants` at 71e7585 (`mutants_lds_s12`), and `.ci/run` on a
 clean clone with an empty HOME passed all 18 steps at ef485e5, at 4719963,
-at b99949b, at f13fc5b, at ded4f43, at 6374161 and at 3fabd67 (about 8 minutes on an idle machine); the commit after 3fabd67 changes only this line.
+at b99949b, at f13fc5b, at ded4f43, at 6374161 and at 3fabd67 (about 8 minutes on an idle machine), and all 19 steps (the metal spacing check's test layouts added) at 1e1ebd2 (19 minutes, beside a top run); the commits after 1e1ebd2 change only documents and run records.

@@ -41,4 +41,6 @@ pictures.
 | Top: P17b's detailed route (stopped at fill on 142 overlaps), tree with a transition margin (P18), clocks on M2 to M7, tree buffered every 60 um (P19), and run P17c, P17b's tree routed to GDS, with its sign-off `lds_p17c` | 71e7585 (RTL), 2deb9cb to 3cf3583 (flow) | P17c: overflow 145, 892 markers after five passes (P14 16,859 after two), extracted -166.4 ps, hold -121.7 / -94.7 ps, 6,762 electrical violations; sign-off `lds_p17c` SIGNOFF OPEN, 22 checks passed, routing 893 violations (P14 16,378), DRC 139, LVS 135 shorts (P14 1,234 and 1,219); P18, P19 and the M2-M7 trial read -186.1 to -300.7 ps on their global routes, the routed clock 70 to 140 ps later than the tree stage's estimate and uneven between the halves | [lds/README.md](lds/README.md) |
 | Top run P20 from an empty build folder at the RTL of caf8854 (power-up mode fix), strips held at the frozen 43.578 um, tree at the 30% transition margin, routed to GDS, and its sign-off `lds_p20` | caf8854 (RTL), 49fce3b (flow) | -11.9 ps placed; tree stage -87.8 ps, hold -2.8 / -13.4 ps; global route overflow 727, -181.1 ps, hold -41.0 / -48.6 ps, half B's slices 24 to 71 ps late; 3,928 markers after five passes; extracted -241.9 ps, hold -60.7 / -65.5 ps, 1,914 electrical violations (P17c 6,762); sign-off SIGNOFF OPEN, 22 checks passed, routing 3,934, DRC 639, LVS 269 shorts, drop 2.970%; 32 of 32 chains shift; SLVT 7.64%, hold cells 7.01% | [lds/README.md](lds/README.md) |
 | Top run P21: far crossbars moved into the spine at placement, hold repair on the global route's own SPEF and a second global route, routed to GDS, and its sign-off `lds_p21` | caf8854 (RTL), e4d1a60 (flow) | tree stage -68.0 ps (P20 -87.8 ps), hold +2.3 / -5.9 ps; first global route overflow 497, -161.5 ps, hold -83.4 / -111.8 ps; after the hold repair and second route overflow 579, -263.3 ps, hold +7.6 / -4.0 ps; 3,854 markers after five passes; sign-off SIGNOFF OPEN, 22 checks passed: setup -283.3 ps, hold -6.7 ps at FF (P20 -65.5 ps), 1,954 pins over the transition limit, routing 3,856, DRC 608, LVS 316 shorts, drop 2.798%; 32 of 32 chains shift; SLVT 7.43%, hold cells 7.75% | [lds/README.md](lds/README.md) |
+| Slice with SRAM clocks driven by BUFx12f and a BUFx8 at its `clk` pin, rebuilt on a new machine, and its A0 and B0 sign-off `lds_slice_s16`, `lds_slice_b0_s16` | d07892c | worst clock-path slew 44.8 ps at SS against the SDC's 60 ps (84.8 ps before); SIGNOFF PASS both: setup +10.4 / +9.5 ps, hold +12.5 / +4.9 ps; no M1-M3 gap under 18 nm | [lds_slice/README.md](lds_slice/README.md) |
+| Top run P22: P21's flow on that slice, from an empty build folder, with the own metal spacing and clock-path slew checks | caf8854 (RTL), e4d1a60 (flow), d07892c (slice) | final -225.4 ps, hold -30.5 / -77.8 ps; overflow 667; 3,462 markers; 62 gaps under 18 nm on M1-M3, each on a router marker; 2,685 clock pins over 60 ps; no sign-off run | [lds/README.md](lds/README.md) |
 | Slice rebuilt on a fourth machine (`lds_slice_s14`, SIGNOFF PASS, +13.8 / +13.6 ps) and its B0 with Vt swaps for setup (`lds_slice_b0_s14`) | 255d2e0 (layout), 3be7195 (ECO) | B0: -15.8 ps after the ECO's re-route, +3.8 ps after three SLVT swaps, hold +5.1 ps; SIGNOFF FAIL on 5 pins of one net at up to 112.0 ps against 110 ps; a 20% repair margin broke the allowance (845 cells) | [lds_slice/README.md](lds_slice/README.md) |

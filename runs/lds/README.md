@@ -1624,6 +1624,52 @@ setup margin (the trial above held setup at -152.7 ps and left hold at
 nets that the global route lays on M2 to M4, and the slices' clock pins
 that arrive 50 to 69 ps after the top registers.
 
+## Run P22: the top on the slice with the new clock buffers (caf8854, flow e4d1a60)
+
+The machine was new and the build folder empty. The slice was built with
+the SRAM and port clock buffers of d07892c (`lds_slice_s15`, then rebuilt as
+`lds_slice_s16`, `runs/lds_slice/README.md`), and the top from synthesis to
+GDS with `make -C flow/lds gds SLICE_VIEWS=$PWD/build/lds_slice CPUS=0-7
+THREADS=8`, its flow unchanged since e4d1a60. Through the global route it
+read the first slice build's views; from the detailed route on, those of
+`lds_slice_s16` (equal LEF abstract, rebuilt timing views). No sign-off run
+was made of P22.
+
+| Stage | Time | P22 | P21 |
+|---|---|---|---|
+| Placement | 666 s | -73.4 ps (TNS -34,162.3 ps over 921 endpoints), hold -7.6 ps at FF | -80.7 ps |
+| Tree | 2,823 s | -174.2 ps before repair, -125.4 ps after, hold +1.6 / -1.6 ps | -157.1 and -68.0 ps, +2.3 / -5.9 ps |
+| Global route, first | | -177.5 ps, hold -30.8 / -54.6 ps, overflow 652 | -161.5 ps, -83.4 / -111.8 ps, 497 |
+| Hold repair on its SPEF, second route | 4,363 s in all | -185.3 ps, hold -9.8 / -57.8 ps, overflow 667 (M7 274, M6 258) | -263.3 ps, +7.6 / -4.0 ps, 579 |
+| Detailed route, five passes | 5,560 s | 3,462 markers | 3,854 |
+| Final, extracted | | -225.4 ps, hold -30.5 / -77.8 ps, 1,991 electrical violations | -255.7 ps, +2.4 / -11.8 ps, 1,955 |
+
+On the extracted routes (slow corner) the slices are clocked at 730.4 to
+837.3 ps against the top registers' mean of 746.4 ps (84.2 to 853.9 ps):
+half A's at 730.4 to 780.5 ps, half B's at 831.7 to 837.3 ps.
+
+Own checks on P22 (`make metal-space`, `make clock-slew`):
+
+```
+metal_space: M1.S.1 2 gaps under 18 nm: (530.811, 164.260); (528.759, 165.339)
+metal_space: M2.S.1 12 gaps under 18 nm: (436.167, 94.995); (356.535, 94.113); ... and 2 more
+metal_space: M3.S.1 48 gaps under 18 nm: (97.553, 95.040); (526.257, 167.070); ... and 38 more
+FAIL metal_space: 62 gaps under 18 nm on M1 to M3 (263 s)
+clock_slew: 19707 pins on 3410 clock nets, limit 60 ps from lds_func.sdc
+clock_slew: over clkbuf_leaf_35_clk_regs/A 495.0 ps
+FAIL clock_slew: 2685 pins over 60 ps, worst 495.0 ps          (the same in shift mode)
+```
+
+Each of the 62 gaps lies within 0.1 um of a marker of the detailed router's
+report (`reports/6_2_route_drc.rpt`): 59 metal spacing and 3 shorts, all on
+the same layer. 48 lie in the corridor between the slice rows and 14 in the
+east front end's strip, where the route is congested; none lies in a slice.
+The router's technology LEF asks 18 nm on these layers too, so the gaps are
+what the unfinished route left, not a rule that the router does not know.
+The slices' GDS (A0 and B0) have no gap under 18 nm.
+
+![Routed top, run P22](lds_p22_routed.png)
+
 ## Runs at 6 lanes, first floorplan
 
 | Run | RTL and flow | Setup, slow (ideal clocks) | TNS (endpoints) | Worst path |
