@@ -334,14 +334,17 @@ Open (each miss stands in `signoff/pending`):
 - Two mutant survivors of the top's draw at 71e7585 (28 and 99) change
   nothing the specification defines, but the tool's proof does not settle
   them.
-- The slice's B0 layout varies between builds of the same flow on
-  different machines. Its setup margin was +8.7 ps (`lds_slice_b0_rec`),
-  +1.1 ps (`lds_slice_b0_s12`) and +3.5 ps (`lds_slice_b0_s13`), and on
-  this machine's build -15.8 ps before the Vt stage's new setup swaps and
-  +3.8 ps after them (`lds_slice_b0_s14`). On that build 5 pins of one net,
-  lengthened by the ECO's re-route of every net, stay up to 2.0 ps over
-  110 ps, so `lds_slice_b0_s14` gave SIGNOFF FAIL. A wider repair margin in
-  the ECO (20%) added 845 cells, over the allowance of 499.
+- The slice's layout varies between builds of the same flow, on different
+  machines and on one machine at the same thread count: the slice built
+  twice here at d07892c ended at +8.7 and +11.9 ps in the flow's final
+  timing (`lds_slice_s15`, `lds_slice_s16`). Its B0 setup margin was
+  +8.7 ps (`lds_slice_b0_rec`), +1.1 ps (`lds_slice_b0_s12`), +3.5 ps
+  (`lds_slice_b0_s13`), +3.8 ps after three setup swaps (`lds_slice_b0_s14`,
+  SIGNOFF FAIL: 5 pins of one net, lengthened by the ECO's re-route of every
+  net, up to 2.0 ps over 110 ps) and +9.5 ps (`lds_slice_b0_s16`, SIGNOFF
+  PASS). A build may again miss B0's transition limit by a few pins; a
+  wider repair margin in the ECO (20%) added 845 cells on `lds_slice_b0_s14`,
+  over the allowance of 499. The cause of the variation was not traced.
 - The claim-tie check bounds the near core's wait at 24 cycles where the RTL
   gives 12; by the mutant's trace a tie that legitimately favoured the far core
   would give about 23, a case the traffic never produced, so the bound has
@@ -447,7 +450,7 @@ threads, cores 8 to 14), then `make -C flow/lds gds` with the flow of
 `scripts/cell_mix.tcl` and `scripts/scan_shift.sh lds` ran on its
 databases. The slice's B0 figures of this machine come from `make
 slice-b0` at 3be7195 (eight threads, cores 8 to 14) and `lds_slice_b0_s14`.
-Run P21, the top's layout of record, is P20's synthesis, floorplan and
+Run P21, the top's last signed-off layout, is P20's synthesis, floorplan and
 grid placed and routed again by the flow of e4d1a60 (eight threads on cores
 0 to 7, its global route's repair taken up from its first route with
 `GRT_RESUME=1`); its sign-off run is `lds_p21` at e4d1a60, on cores 0 to 13
