@@ -257,7 +257,9 @@ root buffers' inputs 27.4 and 22.1 ps
 PASS metal_space: no gap under 18 nm on M1 to M3               (A0 and B0 GDS)
 ```
 
-`make slice-b0` on `lds_slice_s16` added 454 cells and resized 19 (2.84%,
+`make slice-b0` on the first build gave `lds_slice_b0_s15` (recorded, then
+replaced in `runs/signoff.csv`): SIGNOFF OPEN, 10 pins up to 114.5 ps over
+B0's 110 ps. `make slice-b0` on `lds_slice_s16` added 454 cells and resized 19 (2.84%,
 at most 498), largest move of an A0 cell 0.648 um; its Vt stage swapped one
 driver to SLVT for transitions and none for setup, and the flow's final
 timing read setup +9.5 ps, hold +4.9 ps and no pin over 110 ps. Its first
